@@ -1,0 +1,27 @@
+{
+  "top": "bev_splat",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.9412, "target_ns": 0.9412},
+    {"port": "axi_clk", "period_ns": 1.8824, "target_ns": 1.8824}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "bev_splat_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases/model_beats.hex", "tests/cases/model_shift.hex", "tests/cases/model_drain.hex", "tests/cases/model_sums.hex"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=random", "+test=forward", "+test=passes", "+test=drain", "+test=checksum", "+test=axi", "+test=reset_core", "+test=reset_axi", "+test=reset_both", "+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/bev_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/bev_splat_func.sdc"]},
+  "goal": {"figure": "lane_throughput", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Color Media Instructions for Embedded Parallel Processors, section 3.1"]}
+}

@@ -1,0 +1,396 @@
+Interface of bev_splat
+======================
+
+This note gives everything that can be seen at the ports of ``bev_splat``, with
+``LANES`` at its value of 8. It is written so that a testbench can be built from
+it alone. Sizes that follow ``LANES`` are given as formulas.
+
+Ports
+-----
+
+All ports are on the south edge, in the order of the committed pin-order file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``up_valid``
+     - in
+     - 1
+     - ``clk``
+     - a contribution beat is offered
+   * - ``up_ready``
+     - out
+     - 1
+     - ``clk``
+     - the beat is taken at an edge where valid and ready are both high
+   * - ``up_feature``
+     - in
+     - 32
+     - ``clk``
+     - channel k (0 to 3) in bits [8k+7:8k], signed INT8
+   * - ``up_weight``
+     - in
+     - 8 x LANES
+     - ``clk``
+     - lane l depth weight in bits [8l+7:8l], UQ0.8 (value w/256)
+   * - ``up_index``
+     - in
+     - 10 x LANES
+     - ``clk``
+     - lane l cell index (0 to 1023) in bits [10l+9:10l]
+   * - ``up_mask``
+     - in
+     - LANES
+     - ``clk``
+     - lane l contributes only when bit l is 1
+   * - ``up_camera``
+     - in
+     - 3
+     - ``clk``
+     - camera that the beat comes from
+   * - ``up_last``
+     - in
+     - 1
+     - ``clk``
+     - the beat ends the pass
+   * - ``dr_valid``
+     - out
+     - 1
+     - ``clk``
+     - a drain beat is offered
+   * - ``dr_ready``
+     - in
+     - 1
+     - ``clk``
+     - the drain beat is taken at an edge where valid and ready are both high
+   * - ``dr_data``
+     - out
+     - 256
+     - ``clk``
+     - eight cells of one row, four INT8 channels each
+   * - ``dr_last``
+     - out
+     - 1
+     - ``clk``
+     - the beat carries row 127
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1, 1
+     - ``axi_clk``
+     - write address handshake
+   * - ``axi_awaddr``, ``axi_awprot``
+     - in
+     - 12, 3
+     - ``axi_clk``
+     - byte address; protection is ignored
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1, 1
+     - ``axi_clk``
+     - write data handshake
+   * - ``axi_wdata``, ``axi_wstrb``
+     - in
+     - 32, 4
+     - ``axi_clk``
+     - write data and byte strobes
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1, 1
+     - ``axi_clk``
+     - write response handshake
+   * - ``axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - OKAY (0) or SLVERR (2)
+   * - ``axi_arvalid``, ``axi_arready``
+     - in, out
+     - 1, 1
+     - ``axi_clk``
+     - read address handshake
+   * - ``axi_araddr``, ``axi_arprot``
+     - in
+     - 12, 3
+     - ``axi_clk``
+     - byte address; protection is ignored
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1, 1
+     - ``axi_clk``
+     - read data handshake
+   * - ``axi_rdata``, ``axi_rresp``
+     - out
+     - 32, 2
+     - ``axi_clk``
+     - read data; OKAY (0) or SLVERR (2)
+   * - ``irq``
+     - out
+     - 1
+     - ``axi_clk``
+     - level interrupt, high while an enabled IRQ_STATUS bit is set
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 941.18 ps
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two, rising edges aligned with ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - AXI4-Lite reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+Every output is driven by a register, through at most one gate that forces a
+ready or valid output low during its domain's reset.
+
+Contributions
+-------------
+
+A beat is taken at a rising edge of ``clk`` where ``up_valid`` and ``up_ready``
+are both high. Upstream must hold a beat stable while ``up_valid`` is high and
+``up_ready`` is low.
+
+For every lane l whose mask bit is 1, the block computes four products, one per
+channel k:
+
+* ``f`` is the signed feature of channel k (-128 to 127) and ``w`` the lane's
+  weight as an integer (0 to 255).
+* ``p = round_half_even(f * w / 16)``, a signed Q7.4 value from -2040 to 2024.
+* ``p`` is added, modulo 2^16, to channel k of cell ``up_index`` of lane l.
+
+Lanes whose mask bit is 0 change nothing. Several lanes of one beat may name the
+same cell, and every one of them is added. Because every sum wraps, the order in
+which contributions reach a cell does not change the result.
+
+A pass is the run of beats up to and including the one that carries
+``up_last``. ``up_ready`` is low from the cycle after that beat is taken until
+the drain of the pass has ended and its checksum has been compared. A beat whose
+mask is 0 is still taken and still counts as the end of a pass if it carries
+``up_last``.
+
+Drain
+-----
+
+When every contribution of the pass has reached its cell, the block sends the
+tile as 128 drain beats, row r = 0 to 127 in order. Row r holds cells 8r to
+8r+7. Cell 8r+b, channel k, is in ``dr_data[32b+8k+7:32b+8k]``. ``dr_last`` is
+high on row 127 only.
+
+Each byte is ``saturate_int8(round_half_even(a / 2^s))``, where ``a`` is the
+cell's accumulator read as a signed 16-bit number and ``s`` is CTRL.SHIFT as it
+was when the drain started. Saturation returns 127 or -128 when the rounded
+value is out of range. Every cell is cleared to zero as it is read, so the next
+pass starts from an empty tile.
+
+``dr_valid`` can be high in consecutive cycles, and with ``dr_ready`` held high a
+whole tile leaves in 128 consecutive cycles after the first beat. ``dr_ready``
+can fall in any cycle. No beat is lost or repeated, and a beat is held stable
+while ``dr_valid`` is high and ``dr_ready`` is low.
+
+Checksum
+--------
+
+For every accepted beat, the products of its masked-in lanes are added per
+channel, modulo 2^16, into the sum of the beat's camera (``up_camera``). At the
+end of each drain the per-channel sum over the eight cameras (the check total)
+is compared with the per-channel sum of all drained accumulators before
+shifting (the drain sum). If any channel differs, STATUS.MISMATCH and
+IRQ_STATUS.MISMATCH are set. In both cases IRQ_STATUS.PASS_DONE is set and
+PASS_COUNT is incremented.
+
+The check total, the drain sum and the eight camera sums are copied into
+registers at the compare and held until the next compare. The running sums are
+then cleared for the next pass.
+
+Error injection
+---------------
+
+Writing 1 to CTRL.INJECT requests one corruption. The request is held in the
+core domain and reads back as CTRL.INJECT = 1 until it is applied. It is applied
+to the next accepted beat whose mask is not 0, in the lowest lane whose mask bit
+is 1: bit 0 of that lane's channel 0 product is inverted after the product has
+been added into the camera sum. The cell therefore differs from the reference by
++1 or -1 in channel 0, and the pass ends with a mismatch. A second request while
+one is pending is merged with it. A core reset drops a pending request.
+
+Registers
+---------
+
+Addresses are byte addresses on 32-bit words. Bits not listed read 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0xBE5A0100 + LANES
+     - [31:8] block code 0xBE5A01, [7:0] LANES
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [3:0] SHIFT, drain shift 0 to 15; [8] INJECT, write 1 to request a corruption, reads 1 while pending
+   * - 0x008
+     - STATUS
+     - RO, W1C on [3]
+     - 0
+     - [0] BUSY, a pass is open or draining; [1] DRAINING; [2] CLEARING, the tile is being zeroed after a core reset; [3] MISMATCH, sticky
+   * - 0x00C
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [0] MISMATCH, [1] PASS_DONE
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] MISMATCH, [1] PASS_DONE
+   * - 0x014
+     - PASS_COUNT
+     - RO
+     - 0
+     - [31:0] passes compared since the core reset, wrapping
+   * - 0x018
+     - CHECK_TOTAL_LO
+     - RO
+     - 0
+     - [15:0] channel 0, [31:16] channel 1 of the last check total
+   * - 0x01C
+     - CHECK_TOTAL_HI
+     - RO
+     - 0
+     - [15:0] channel 2, [31:16] channel 3
+   * - 0x020
+     - DRAIN_SUM_LO
+     - RO
+     - 0
+     - [15:0] channel 0, [31:16] channel 1 of the last drain sum
+   * - 0x024
+     - DRAIN_SUM_HI
+     - RO
+     - 0
+     - [15:0] channel 2, [31:16] channel 3
+   * - 0x040 + 8c
+     - CAMERA_SUM_LO(c)
+     - RO
+     - 0
+     - camera c (0 to 7), [15:0] channel 0, [31:16] channel 1 of the last pass
+   * - 0x044 + 8c
+     - CAMERA_SUM_HI(c)
+     - RO
+     - 0
+     - [15:0] channel 2, [31:16] channel 3
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, one ``axi_clk``
+cycle after the register changes.
+
+Every other address in 0x000 to 0xFFC is unmapped. A read from it returns
+SLVERR with data 0, and a write to it returns SLVERR and changes nothing. A
+write to a read-only register returns OKAY and changes nothing. Byte strobes
+apply to CTRL, STATUS, IRQ_STATUS and IRQ_ENABLE, so a field changes only where
+its byte's strobe is 1.
+
+AXI4-Lite behaviour
+-------------------
+
+* One write and one read can be outstanding. AW and W can arrive in either
+  order or together. The write takes effect at the ``axi_clk`` edge at which
+  the later of the two is taken, and ``axi_bvalid`` rises after that edge.
+  Neither ``axi_awready`` nor ``axi_wready`` is high again until the response
+  has been taken.
+* A read returns the register as it was just before the edge at which AR is
+  taken. ``axi_rvalid`` rises after that edge. ``axi_arready`` is low until
+  the response has been taken.
+* A read and a write taken at the same edge: the read returns the value from
+  before the write.
+* A write and a hardware update of the same register at the same edge: a W1C
+  write and a new event on the same IRQ_STATUS or STATUS bit leave the bit set.
+  Any other hardware-updated register is read-only, so its update wins.
+* Writing CTRL.SHIFT while a drain runs does not change that drain, which
+  uses the value copied when it started.
+* A request on CTRL.INJECT that is taken in the same cycle as a beat is taken
+  applies to the next accepted beat with a non-zero mask, which can be that
+  beat or a later one; the testbench must accept either.
+
+Clocks
+------
+
+``axi_clk`` is ``clk`` divided by two outside the block, with rising edges
+aligned at the pins. Transfers between the domains are timed in one core period
+and use no synchronizer. An event from the core domain (pass done, mismatch) is
+held for two core cycles, so exactly one ``axi_clk`` edge sees it.
+
+Resets
+------
+
+Each reset pin is sampled by a two-flop synchronizer on its own clock. The
+domain's logic is in reset from the second rising edge after the pin falls
+until the second rising edge after it rises. Both clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Clears the core: the input buffer, pipelines, queues, checksums, drain,
+       PASS_COUNT, the copied totals and camera sums, and a pending INJECT
+       request. After release the tile is written to zero (128 cycles, STATUS.CLEARING)
+       and then ``up_ready`` rises. AXI registers keep their values. An event on
+       its way to the AXI domain in the cycles of the reset may be lost.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - Clears CTRL, STATUS.MISMATCH, IRQ_STATUS, IRQ_ENABLE and any AXI
+       transfer in progress, and drives ``irq`` low. The core keeps running.
+       An event that reaches the AXI domain while it is in reset is lost.
+
+While a domain's logic is in reset, every ready and valid output of that domain
+is low, so no port accepts or offers a transfer. A transfer completed at an
+edge before the logic enters reset is accepted and then discarded by the reset.
+The first access after a reset ends is served normally.
+
+Throughput
+----------
+
+With ``up_valid`` held high, full masks and uniformly random cells, the block
+must average at least 0.55 contributions per lane per cycle over whole passes of
+2,048 beats, with the flush, the drain and the restart counted. The workload
+run prints ``FIGURE lane_throughput`` with that figure.

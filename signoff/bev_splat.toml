@@ -1,0 +1,32 @@
+include = "signoff/bev_splat.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/synth/bev_splat.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bev_splat_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bev_splat_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "reset pins change at any time and enter only two-flop synchronizers"
