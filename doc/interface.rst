@@ -240,7 +240,8 @@ to the next accepted beat whose mask is not 0, in the lowest lane whose mask bit
 is 1: bit 0 of that lane's channel 0 product is inverted after the product has
 been added into the camera sum. The cell therefore differs from the reference by
 +1 or -1 in channel 0, and the pass ends with a mismatch. A second request while
-one is pending is merged with it. A core reset drops a pending request.
+one is pending is merged with it. Writing 0 to CTRL.INJECT changes nothing. A
+core reset drops a pending request, and an AXI reset leaves it in place.
 
 Registers
 ---------
@@ -378,8 +379,9 @@ until the second rising edge after it rises. Both clocks must run during reset.
        its way to the AXI domain in the cycles of the reset may be lost.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - Clears CTRL, STATUS.MISMATCH, IRQ_STATUS, IRQ_ENABLE and any AXI
-       transfer in progress, and drives ``irq`` low. The core keeps running.
+     - Clears CTRL.SHIFT, STATUS.MISMATCH, IRQ_STATUS, IRQ_ENABLE and any AXI
+       transfer in progress, and drives ``irq`` low. A pending INJECT request
+       is kept. The core keeps running.
        An event that reaches the AXI domain while it is in reset is lost.
 
 While a domain's logic is in reset, every ready and valid output of that domain
@@ -392,5 +394,7 @@ Throughput
 
 With ``up_valid`` held high, full masks and uniformly random cells, the block
 must average at least 0.55 contributions per lane per cycle over whole passes of
-2,048 beats, with the flush, the drain and the restart counted. The workload
-run prints ``FIGURE lane_throughput`` with that figure.
+2,048 beats, with the flush, the drain and the restart counted. A pass is
+counted from the edge at which its first beat is taken to the edge at which the
+first beat of the next pass is taken. The workload run prints
+``FIGURE lane_throughput`` with that figure.

@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets. A second review of the fixed plan found
+R13 to R16. Every fault below was fixed in the plan before the RTL was
+written, and no requirement was eased. The last column names the testbench
+run (by its ``+test`` name) or the flow stage or sign-off check that covers
+the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Forwarding held only the newest unwritten word. Bank 0 pops rows 5, 9,
+       5. The second row-5 read misses the first one's write, which has landed
+       by its R2, so the first contribution is lost. At distance 3 the read
+       shares an edge with the write and gets the corrupted word. About 1 in 64
+       busy pops in random traffic.
+     - serious
+     - Forward from the result register and the two words written at the last
+       two edges, each with its row, newest first. Rows are compared in R1, so
+       only the distance-1 match is in the one-cycle loop.
+     - ``+test=forward``, ``+test=random``
+   * - R2
+     - After an idle gap a one-beat pass reached M1 while the slot, queues and
+       banks were empty, so the drain started and cleared rows the beat was
+       about to add into. A last beat with an empty mask never had its last
+       lanes granted and held ``up_ready`` low for ever.
+     - serious
+     - The last flag travels with the beat. The drain starts when that beat
+       has left the slot, every queue is empty and X1, X2 and R0 to R3 are
+       idle. An empty-mask beat leaves the slot at once.
+     - ``+test=passes``, ``+test=random`` (the generated first pass ends on an
+       empty mask)
+   * - R3
+     - With the queues at the banks the credit loop ran through X1 and X2, six
+       cycles against 8 entries, giving 0.605 inside a pass. Passes under about
+       850 beats then missed 0.55 once the drain was counted.
+     - serious
+     - The queues sit at the centre beside their arbiters, so the loop is one
+       cycle. The workload uses passes of 2,048 beats and counts flush, drain
+       and restart. The cycle model gives 0.631 at 8 lanes.
+     - cycle model, ``+test=workload``
+   * - R4
+     - A two-entry output buffer in a loop of four to five cycles ran the drain
+       at half rate or worse, 256 cycles or more per tile, and cost about 0.04
+       of throughput.
+     - serious
+     - A five-entry output FIFO, as deep as the loop. Reads are issued only
+       against a free entry.
+     - ``+test=drain``, cycle model
+   * - R5
+     - A synchronous reset did not reach registers behind closed clock gates.
+       IRQ_ENABLE and CTRL kept their values through ``axi_rst_n``, stayed X
+       at power-up, and a full output FIFO kept ``dr_valid`` high through a
+       core reset.
+     - serious
+     - Every clock gate is also opened by its domain's synchronized reset.
+     - ``+test=reset_axi``, ``+test=reset_core``, the four-state reset
+       simulation
+   * - R6
+     - The macro's Liberty already gives about 5.7 mW of clock-pin power, so
+       adding 4 mW counted 9.7 mW per SRAM. With one source point per bump the
+       drop scaled to 4.2% (7.9% with the double count) against 3%.
+     - serious
+     - Each SRAM counts 4 mW in all, with no internal power in its view. Each
+       bump feeds the M9 straps under its pad at several points, with a row of
+       bumps over the macros.
+     - sign-off power grid and static IR checks on the first routed layout,
+       each rail's drop recorded in runs
+   * - R7
+     - ``rst_n`` fell mid-cycle while a registered ``up_ready`` stayed 1, so
+       upstream retired a beat at the edge that reset the buffer, and the beat
+       was lost. The AXI ready outputs did the same.
+     - moderate
+     - Each ready and valid output is forced low by its domain's synchronized
+       reset.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``
+   * - R8
+     - If the ``up_ready`` register did not see the beat being taken, one beat
+       of the next pass entered after ``up_last`` and cleared the sums before
+       the compare.
+     - moderate
+     - The register's input sees the beat being taken, so ``up_ready`` is low
+       from the cycle after ``up_last`` is taken until the compare.
+     - ``+test=workload``, ``+test=passes``
+   * - R9
+     - The next pass's first beat cleared the checksum totals two cycles after
+       the compare, long before software could read them after the interrupt.
+     - moderate
+     - The totals are copied at the compare and held until the next one, and
+       the running sums are cleared.
+     - ``+test=checksum``
+   * - R10
+     - About 14,000 flops grow from 0.29 to 0.36 um2 at the scan swap, so an
+       outline sized on the plain netlist started near 52% instead of 46%.
+     - moderate
+     - Utilization is counted on the scan-swapped netlist with taps and
+       macros, as sign-off counts it.
+     - the CI floorplan check on the placed design, sign-off utilization
+   * - R11
+     - Every SRAM input needs 50 ps of hold. A nearby flop gives about 40 ps at
+       FF, so about 640 pins started near -18 ps, and far worse with a macro
+       clock tree of its own.
+     - moderate
+     - The SRAM clock pins hang on the register tree, and the bank channels
+       leave room for hold buffers.
+     - sign-off hold at FF on the first routed layout, the number of hold
+       buffers recorded in runs
+   * - R12
+     - The ``clk`` tree has about 300 ps of insertion and the small
+       ``axi_clk`` tree about 100 ps, so paths between the domains lost 200 ps
+       of setup one way and needed hold delay the other.
+     - moderate
+     - The ``axi_clk`` tree is built to the ``clk`` tree's insertion within
+       25 ps.
+     - clock tree stage, with both insertions and the worst path between the
+       domains at both corners reported by the clock script; sign-off clock
+       and slack checks
+   * - R13
+     - The clock generator may shift ``axi_clk`` against ``clk`` at the pins,
+       but the constraints timed paths between the domains with no margin for
+       it, so a path with a few ps of slack could fail in the NPU.
+     - moderate
+     - We allow 10 ps of phase error at the pins and add it to the setup and
+       hold uncertainty between the two clocks in both directions.
+     - sign-off constraint check and setup and hold at SS and FF
+   * - R14
+     - Resets were asserted asynchronously at the pin. A pin that falls just
+       before an edge resets part of the logic at that edge and not the rest,
+       and a ready output can fall within a cycle in which upstream has already
+       seen it high.
+     - moderate
+     - Each reset pin goes only to the D input of a plain two-flop
+       synchronizer, so assertion and release both follow a clock edge. Those
+       two cycles are counted in the minimum reset lengths.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``,
+       sign-off crossing check
+   * - R15
+     - Only the total over cameras was compared and visible. A beat counted
+       under the wrong camera leaves the total unchanged, so neither the
+       mismatch nor software sees it.
+     - moderate
+     - The last pass's eight camera x four channel sums are readable in
+       CAMERA_SUM and held until the next compare.
+     - ``+test=checksum`` with mixed-camera traffic
+   * - R16
+     - Error injection "corrupts the next contribution written to a bank". Two
+       lanes of one beat reach different banks in one cycle, and a request
+       held as a level corrupts every beat, so the testbench could not predict
+       the cell or the number of corruptions.
+     - moderate
+     - One corruption per request, applied by a core-domain one-shot to bit 0
+       of the channel 0 product of the lowest enabled lane of the next beat
+       with a non-empty mask, after the checksum has taken the product.
+     - ``+test=checksum``, the reference model's tests
