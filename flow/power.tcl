@@ -1,0 +1,59 @@
+set stage_input 4_macros
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+
+# TAPS AND ROW CUTS
+# A 1 um keep-out round each macro leaves its M4 pins free for the router.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default via arrays between M6 and M7, and between M8 and M9, break the
+# deck's cut spacing, so their cut pitch is set by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# M5 straps cross each macro's M4 rails and join the core's M6.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# STARTING UTILIZATION
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+puts [format "FLOORPLAN cells, taps and macros %.1f um2 over a core of %.1f um2: %.2f %%" \
+  $used $core_area [expr {100.0 * $used / $core_area}]]
+
+write_db $layout/5_power.odb
+write_def $layout/5_power.def

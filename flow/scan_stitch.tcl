@@ -1,0 +1,187 @@
+set stage_input 6_global_place
+source [file dirname [info script]]/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 8
+set column_width 10.0
+
+# CLOCK ROOTS
+# A clock pin is traced back through clock gates and single-input cells to
+# the port that feeds it.
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [[$inst findITerm CLK] getNet]
+      }
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] != "NULL"} {
+          lappend inputs [$pin getNet]
+        }
+      }
+      if {[llength $inputs] == 1} {
+        return [lindex $inputs 0]
+      }
+      return NULL
+    }
+  }
+  return NULL
+}
+
+proc root_port {net} {
+  for {set depth 0} {$net != "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set net [driver_input $net]
+  }
+  return ""
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [root_port [[$inst findITerm CLK] getNet]]
+  if {$clock != "clk" && $clock != "axi_clk"} {
+    utl::error FLW 50 "Scan flop [$inst getName] is clocked from '$clock', not from clk or axi_clk."
+  }
+  set data_port [root_port [[$inst findITerm D] getNet]]
+  set synchronizer [expr {$data_port == "rst_n" || $data_port == "axi_rst_n"}]
+  set location [$inst getLocation]
+  lappend flops [list $inst $clock $synchronizer \
+    [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  utl::error FLW 51 "Only $flop_count scan flops."
+}
+
+# ORDER BY LOCATION
+# One path runs up and down columns across the core, and the chains cut it
+# into equal pieces. Inside each piece the clk flops come first and the
+# axi_clk flops last, so a chain changes clock at most once.
+set keyed {}
+foreach flop $flops {
+  lassign $flop inst clock synchronizer x y
+  set column [expr {int($x / $column_width)}]
+  set height [expr {$column % 2 ? 1.0e5 - $y : $y}]
+  lappend keyed [list [expr {$column * 1.0e6 + $height}] $flop]
+}
+set path [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+
+set chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set first [expr {($k * $flop_count) / $chain_count}]
+  set last [expr {(($k + 1) * $flop_count) / $chain_count - 1}]
+  set piece [lrange $path $first $last]
+  set core_flops [lsearch -all -inline -index 1 $piece clk]
+  set axi_flops [lsearch -all -inline -index 1 $piece axi_clk]
+  set chain [concat $core_flops $axi_flops]
+
+  # A chain must not end on a synchronizer's first stage.
+  set end [expr {[llength $chain] - 1}]
+  for {set index $end} {$index >= 0 && [lindex $chain $index 2]} {incr index -1} {}
+  if {$index < 0} {
+    utl::error FLW 52 "Chain $k holds only synchronizer flops."
+  }
+  if {$index != $end} {
+    set swap [lindex $chain $index]
+    lset chain $index [lindex $chain $end]
+    lset chain $end $swap
+  }
+  lappend chains $chain
+}
+
+# STITCH
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_net_[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set lockup [$db findMaster DLLx1_ASAP7_75t_L]
+file mkdir $layout/reports
+set report [open $layout/reports/scan_chains.txt w]
+set lockups 0
+for {set k 0} {$k < $chain_count} {incr k} {
+  set scan_in [$block findBTerm "scan_in\[$k\]"]
+  set scan_out [$block findBTerm "scan_out\[$k\]"]
+  if {$scan_in == "NULL" || $scan_out == "NULL"} {
+    utl::error FLW 53 "Port scan_in\[$k\] or scan_out\[$k\] is missing."
+  }
+  set net [$scan_in getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$k"]
+    $scan_in connect $net
+  }
+  set previous_clock ""
+  set previous_inst ""
+  set position 0
+  foreach flop [lindex $chains $k] {
+    lassign $flop inst clock synchronizer x y
+    if {$previous_clock != "" && $clock != $previous_clock} {
+      set latch [odb::dbInst_create $block $lockup "scan_lockup_$k"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_net_$k"]
+      [$latch findITerm Q] connect $net
+      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setPlacementStatus PLACED
+      puts $report "$k lockup [$latch getName] $previous_clock"
+      incr lockups
+    }
+    [$inst findITerm SI] connect $net
+    puts $report "$k $position [$inst getName] $clock"
+    set net [output_net $inst QN]
+    set previous_clock $clock
+    set previous_inst $inst
+    incr position
+  }
+
+  # The scan output leaves its tie cell for the chain's last flop.
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  if {$old_net != "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$old_net getITerms] {
+        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  puts "SCAN chain $k: [llength [lindex $chains $k]] flops"
+}
+close $report
+set first_stages [llength [lsearch -all -index 2 $flops 1]]
+puts "SCAN $flop_count flops in $chain_count chains, $lockups lockup latches, $first_stages synchronizer first stages kept off the chain ends"
+
+# SCAN ENABLE TREE
+# The flow constraints leave scan_en free, so the repair buffers its net.
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_design
+global_connect
+
+write_db $layout/7_scan_stitch.odb

@@ -1,0 +1,559 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict, deque
+from pathlib import Path
+
+START_UTILIZATION = 46.0
+UTILIZATION_TOLERANCE = 1.0
+ASPECT_RATIO = 2.0
+ASPECT_TOLERANCE = 0.01
+CHAIN_COUNT = 8
+CHAIN_SPREAD = 0.05
+MACRO_MASTER = "fakeregfile_128x64"
+PIN_LAYERS = {"M5", "M7"}
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_ONLY_LAYERS = {"M8", "M9"}
+SCAN_ENABLE_FANOUT = 64
+RESET_PORTS = {"rst_n", "axi_rst_n"}
+CLOCK_PORTS = {"clk", "axi_clk"}
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+
+
+class CheckError(Exception):
+    pass
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+([^;]+);", body)
+            pins = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = (
+                    direction.group(1) if direction else "INPUT",
+                    use.group(1) if use else "SIGNAL",
+                )
+            masters[name] = {
+                "width": float(size.group(1)) if size else 0.0,
+                "height": float(size.group(2)) if size else 0.0,
+                "class": " ".join(kind.group(1).split()) if kind else "",
+                "pins": pins,
+            }
+    if not masters:
+        raise CheckError("no cells found in the LEF files")
+    return masters
+
+
+# DEF
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    if not match:
+        raise CheckError(f"DEF has no {name} section")
+    return [item.strip() for item in match.group(1).split(";") if item.strip()]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise CheckError(f"{path}: no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {"die": [int(value) / scale for value in die.groups()], "scale": scale}
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
+    if not rows:
+        raise CheckError(f"{path}: no ROW statements")
+    design["rows"] = rows
+
+    components = {}
+    for item in section(text, "COMPONENTS"):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        components[name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for item in section(text, "PINS"):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        layer = re.search(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        place = re.search(r"(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        direction = re.search(r"DIRECTION\s+(\w+)", rest)
+        use = re.search(r"\+\s+USE\s+(\w+)", rest)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        pins[name] = {
+            "net": net,
+            "direction": direction.group(1) if direction else "",
+            "layer": layer.group(1) if layer else None,
+            "box": [int(value) / scale for value in layer.groups()[1:]] if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+        }
+    design["pins"] = pins
+
+    nets = {}
+    wired_layers = defaultdict(set)
+    for item in section(text, "NETS"):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
+        nets[name] = [(owner, pin) for owner, pin in connections if not re.match(r"^-?\d+$", owner)]
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest):
+            wired_layers[layer].add(name)
+    design["nets"] = nets
+    design["wired_layers"] = wired_layers
+
+    supply_layers = defaultdict(set)
+    for item in section(text, "SPECIALNETS"):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        use = re.search(r"\+\s+USE\s+(\w+)", rest)
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest):
+            supply_layers[layer].add((name, use.group(1) if use else ""))
+    design["supply_layers"] = supply_layers
+    return design
+
+
+def core_box(design):
+    left = min(x for x, y, width in design["rows"])
+    bottom = min(y for x, y, width in design["rows"])
+    right = max(x + width for x, y, width in design["rows"])
+    top = max(y for x, y, width in design["rows"])
+    return left, bottom, right, top
+
+
+def utilization(design, masters, row_height):
+    left, bottom, right, top = core_box(design)
+    top += row_height
+    area = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            raise CheckError(f"cell {component['master']} is in no LEF")
+        if master["class"].startswith("CORE SPACER") or component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        area += master["width"] * master["height"]
+    return 100.0 * area / ((right - left) * (top - bottom)), (left, bottom, right, top)
+
+
+def cell_box(component, master):
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+# FLOW SETTINGS
+def flow_setting(flow, file_name, pattern):
+    text = (Path(flow) / file_name).read_text()
+    match = re.search(pattern, text, re.M)
+    if not match:
+        raise CheckError(f"flow/{file_name} has no setting matching {pattern}")
+    return match.group(1)
+
+
+def check_layers(flow, design, failures):
+    for path in sorted(Path(flow).glob("*.tcl")):
+        for low, high in re.findall(r"set_routing_layers\s+.*?-(?:signal|clock)\s+(\S+)-(\S+)", path.read_text()):
+            for layer in (low, high):
+                if layer not in SIGNAL_LAYERS:
+                    failures.append(f"{path.name}: routing layer {layer} is outside M1 to M7")
+    for layer, net_names in design["wired_layers"].items():
+        if layer in SUPPLY_ONLY_LAYERS:
+            failures.append(f"signal nets routed on {layer}, such as {sorted(net_names)[:3]}")
+    for layer, supply_nets in design["supply_layers"].items():
+        for name, use in supply_nets:
+            if layer in SUPPLY_ONLY_LAYERS and use not in ("POWER", "GROUND"):
+                failures.append(f"special net {name} on {layer} is not a supply")
+    if not any(layer in design["supply_layers"] for layer in SUPPLY_ONLY_LAYERS):
+        failures.append("no supply mesh on M8 and M9")
+
+
+# PINS
+def check_pins(order_path, design, failures):
+    ports = []
+    for line in Path(order_path).read_text().splitlines():
+        line = line.split("#")[0].strip()
+        if line:
+            ports.append(line)
+    if not ports:
+        raise CheckError(f"{order_path} names no ports")
+
+    bits = defaultdict(list)
+    for name in design["pins"]:
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        if match:
+            bits[match.group(1)].append((int(match.group(2)), name))
+        else:
+            bits[name].append((0, name))
+    expected = []
+    for port in ports:
+        if port not in bits:
+            failures.append(f"port {port} of the pin order is not in the design")
+            continue
+        expected.extend(name for index, name in sorted(bits.pop(port)))
+    for port in bits:
+        failures.append(f"port {port} is missing from the pin order")
+
+    die_bottom = design["die"][1]
+    placed = []
+    for name in expected:
+        pin = design["pins"][name]
+        if pin["layer"] not in PIN_LAYERS:
+            failures.append(f"pin {name} is on {pin['layer']}, not M5 or M7")
+        if pin["x"] is None or pin["box"] is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        if abs(pin["y"] + pin["box"][1] - die_bottom) > 1e-6:
+            failures.append(f"pin {name} is not on the south edge")
+        placed.append((pin["x"], name))
+    order = [name for x, name in sorted(placed)]
+    placed_names = [name for x, name in placed]
+    if order != placed_names:
+        first = next(index for index, (a, b) in enumerate(zip(order, placed_names)) if a != b)
+        failures.append(f"pins out of order from {placed_names[first]} (found {order[first]} there)")
+    if len({x for x, name in placed}) != len(placed):
+        failures.append("two pins share one position")
+    return len(expected)
+
+
+# MACROS
+def check_macros(flow, design, masters, core, failures):
+    macros = {name: component for name, component in design["components"].items()
+              if component["master"] == MACRO_MASTER}
+    if len(macros) != 8:
+        failures.append(f"{len(macros)} {MACRO_MASTER} macros, expected 8")
+        return
+    numbers = {name: [int(value) for value in re.findall(r"\d+", name)] for name in macros}
+    field = next((index for index in range(min(len(value) for value in numbers.values()))
+                  if sorted(value[index] for value in numbers.values()) == list(range(8))), None)
+    if field is None:
+        failures.append("no bank number 0 to 7 in the macro names")
+        return
+    bank = {numbers[name][field]: name for name in macros}
+
+    left, bottom, right, top = core
+    master = masters[MACRO_MASTER]
+    channel = float(flow_setting(flow, "macros.tcl", r"^set channel ([\d.]+)"))
+    for index in range(8):
+        component = macros[bank[index]]
+        if component["status"] not in ("FIXED", "FIRM"):
+            failures.append(f"bank {index} macro is {component['status']}, not fixed")
+        if abs(component["y"] + master["height"] - top) > 1e-6:
+            failures.append(f"bank {index} macro is not flush with the core's top")
+        wanted = "FN" if index % 2 == 0 else "N"
+        if component["orient"] != wanted:
+            failures.append(f"bank {index} macro is {component['orient']}, expected {wanted}")
+        if index > 0 and component["x"] <= macros[bank[index - 1]]["x"]:
+            failures.append(f"bank {index} macro is not east of bank {index - 1}")
+        if component["x"] < left or component["x"] + master["width"] > right:
+            failures.append(f"bank {index} macro lies outside the core")
+    for pair in range(4):
+        west = macros[bank[2 * pair]]
+        east = macros[bank[2 * pair + 1]]
+        gap = east["x"] - (west["x"] + master["width"])
+        if abs(gap - channel) > 0.06:
+            failures.append(f"pair {pair} channel is {gap:.3f} um, the flow sets {channel} um")
+
+
+def check_halos(flow, design, masters, failures):
+    halo_x = float(flow_setting(flow, "power.tcl", r"-halo_width_x\s+([\d.]+)"))
+    halo_y = float(flow_setting(flow, "power.tcl", r"-halo_width_y\s+([\d.]+)"))
+    keep_outs = []
+    for name, component in design["components"].items():
+        if component["master"] == MACRO_MASTER:
+            x0, y0, x1, y1 = cell_box(component, masters[MACRO_MASTER])
+            keep_outs.append((name, x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y))
+    intruders = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if component["master"] == MACRO_MASTER:
+            continue
+        if component["x"] is None:
+            failures.append(f"cell {name} is not placed")
+            continue
+        x0, y0, x1, y1 = cell_box(component, master)
+        for macro, left, bottom, right, top in keep_outs:
+            if x0 < right - 1e-6 and x1 > left + 1e-6 and y0 < top - 1e-6 and y1 > bottom + 1e-6:
+                intruders.append(f"{name} near {macro}")
+    if intruders:
+        failures.append(f"{len(intruders)} cells inside a macro keep-out, such as {intruders[:3]}")
+
+
+# SCAN
+class Netlist:
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.masters = masters
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.net_of = {}
+        for net, connections in design["nets"].items():
+            for owner, pin in connections:
+                self.net_of[(owner, pin)] = net
+                if owner == "PIN":
+                    direction = design["pins"].get(pin, {}).get("direction", "")
+                    if direction == "INPUT":
+                        self.driver[net] = (owner, pin)
+                    else:
+                        self.loads[net].append((owner, pin))
+                    continue
+                master = masters.get(self.components[owner]["master"], {"pins": {}})
+                direction = master["pins"].get(pin, ("INPUT", "SIGNAL"))[0]
+                if direction == "OUTPUT":
+                    self.driver[net] = (owner, pin)
+                else:
+                    self.loads[net].append((owner, pin))
+
+    def master(self, owner):
+        return self.components[owner]["master"]
+
+    def input_pins(self, owner):
+        pins = self.masters[self.master(owner)]["pins"]
+        return [pin for pin, (direction, use) in pins.items()
+                if direction == "INPUT" and use == "SIGNAL" and (owner, pin) in self.net_of]
+
+    def output_net(self, owner):
+        pins = self.masters[self.master(owner)]["pins"]
+        for pin, (direction, use) in pins.items():
+            if direction == "OUTPUT" and (owner, pin) in self.net_of:
+                return self.net_of[(owner, pin)]
+        return None
+
+    def root(self, net):
+        for depth in range(64):
+            driver = self.driver.get(net)
+            if driver is None:
+                return None
+            owner, pin = driver
+            if owner == "PIN":
+                return pin
+            master = self.master(owner)
+            if master.startswith("ICG"):
+                net = self.net_of.get((owner, "CLK"))
+            else:
+                inputs = self.input_pins(owner)
+                if len(inputs) != 1:
+                    return None
+                net = self.net_of[(owner, inputs[0])]
+        return None
+
+    def scan_points(self, net):
+        found = []
+        queue = deque([net])
+        seen = set()
+        while queue:
+            current = queue.popleft()
+            if current in seen or current is None:
+                continue
+            seen.add(current)
+            for owner, pin in self.loads[current]:
+                if owner == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append(("out", pin))
+                    continue
+                master = self.master(owner)
+                if master.startswith("SDF") and pin == "SI":
+                    found.append(("flop", owner))
+                elif master.startswith("DLL") and pin == "D":
+                    found.append(("latch", owner))
+                elif PASS_THROUGH.match(master) and self.is_scan_buffer(owner):
+                    queue.append(self.output_net(owner))
+        return found
+
+    def is_scan_buffer(self, owner):
+        net = self.output_net(owner)
+        return net is not None and any(
+            (load_owner == "PIN" and load_pin.startswith("scan_out["))
+            or (load_owner != "PIN" and self.master(load_owner).startswith(("SDF", "DLL"))
+                and load_pin in ("SI", "D"))
+            or (load_owner != "PIN" and PASS_THROUGH.match(self.master(load_owner)))
+            for load_owner, load_pin in self.loads[net])
+
+
+def check_scan(design, masters, failures):
+    netlist = Netlist(design, masters)
+    flops = {name for name, component in design["components"].items()
+             if component["master"].startswith("SDFH")}
+    plain = [name for name, component in design["components"].items()
+             if re.match(r"^(DFF|SDFL|ASYNC)", component["master"])]
+    if plain:
+        failures.append(f"{len(plain)} registers are not scan flops, such as {plain[:3]}")
+    if not flops:
+        failures.append("no scan flops")
+        return []
+
+    def first_stage(flop):
+        if re.search(r"stage1", flop):
+            return True
+        return netlist.root(netlist.net_of.get((flop, "D"))) in RESET_PORTS
+
+    lengths = []
+    chained = set()
+    for k in range(CHAIN_COUNT):
+        port = f"scan_in[{k}]"
+        if port not in design["pins"]:
+            failures.append(f"no port {port}")
+            continue
+        net = design["pins"][port]["net"]
+        domain = None
+        changes = 0
+        length = 0
+        last = None
+        pending_latch = None
+        while True:
+            points = netlist.scan_points(net)
+            if len(points) != 1:
+                failures.append(f"chain {k} breaks after {last or port}: {len(points)} scan loads")
+                break
+            kind, name = points[0]
+            if kind == "out":
+                if name != f"scan_out[{k}]":
+                    failures.append(f"chain {k} ends at {name}")
+                if last is not None and first_stage(last):
+                    failures.append(f"chain {k} ends on the synchronizer flop {last}")
+                if pending_latch:
+                    failures.append(f"chain {k} ends behind the latch {pending_latch}")
+                break
+            if kind == "latch":
+                if pending_latch:
+                    failures.append(f"chain {k} has two latches in a row")
+                pending_latch = name
+                net = netlist.output_net(name)
+                continue
+            if name in chained:
+                failures.append(f"chain {k} loops at {name}")
+                break
+            chained.add(name)
+            clock = netlist.root(netlist.net_of.get((name, "CLK")))
+            if clock not in CLOCK_PORTS:
+                failures.append(f"scan flop {name} is clocked from {clock}")
+            if domain is not None and clock != domain:
+                changes += 1
+                if not pending_latch:
+                    failures.append(f"chain {k} changes clock at {name} without a lockup latch")
+            elif pending_latch:
+                failures.append(f"chain {k} has a latch {pending_latch} where the clock does not change")
+            pending_latch = None
+            domain = clock
+            length += 1
+            last = name
+            net = netlist.net_of.get((name, "QN"))
+        if changes > 1:
+            failures.append(f"chain {k} changes clock {changes} times")
+        lengths.append(length)
+
+    if len(lengths) == CHAIN_COUNT and min(lengths) < (1.0 - CHAIN_SPREAD) * max(lengths):
+        failures.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 5%")
+    if chained != flops:
+        failures.append(f"{len(flops - chained)} scan flops are on no chain")
+
+    # The enable must reach every scan flop through buffers only.
+    enable_net = design["pins"].get("scan_en", {}).get("net")
+    reached = set()
+    widest = 0
+    queue = deque([enable_net])
+    seen = set()
+    while queue:
+        net = queue.popleft()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        widest = max(widest, len(netlist.loads[net]))
+        for owner, pin in netlist.loads[net]:
+            if owner == "PIN":
+                continue
+            master = netlist.master(owner)
+            if master.startswith("SDF") and pin == "SE":
+                reached.add(owner)
+            elif PASS_THROUGH.match(master):
+                queue.append(netlist.output_net(owner))
+    if reached != flops:
+        failures.append(f"scan_en reaches {len(reached)} of {len(flops)} scan flops through buffers")
+    if widest > SCAN_ENABLE_FANOUT:
+        failures.append(f"a scan_en tree net drives {widest} pins, more than {SCAN_ENABLE_FANOUT}")
+    return lengths
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed bev_splat.")
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--start-def", required=True, help="DEF after taps and grid, before placement")
+    parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--flow", required=True, help="folder of the flow scripts")
+    arguments = parser.parse_args()
+
+    failures = []
+    try:
+        masters = read_lef(arguments.lef)
+        start = read_def(arguments.start_def)
+        placed = read_def(arguments.placed)
+        row_height = masters["TAPCELL_ASAP7_75t_L"]["height"]
+
+        start_utilization, core = utilization(start, masters, row_height)
+        placed_utilization, placed_core = utilization(placed, masters, row_height)
+        if abs(start_utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+            failures.append(f"starting utilization {start_utilization:.2f}%, target {START_UTILIZATION}%")
+        if placed_core != core:
+            failures.append("the core changed between the floorplan and placement")
+
+        die_left, die_bottom, die_right, die_top = placed["die"]
+        ratio = (die_right - die_left) / (die_top - die_bottom)
+        if abs(ratio - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
+            failures.append(f"die ratio {ratio:.3f}, expected 2:1 with the long edge south")
+
+        pin_count = check_pins(arguments.pin_order, placed, failures)
+        check_macros(arguments.flow, placed, masters, core, failures)
+        check_halos(arguments.flow, placed, masters, failures)
+        lengths = check_scan(placed, masters, failures)
+        check_layers(arguments.flow, placed, failures)
+    except (OSError, CheckError, KeyError, ValueError) as error:
+        print(f"FAIL cannot check: {error}")
+        return 2
+
+    print(f"die {die_right - die_left:.3f} x {die_top - die_bottom:.3f} um, ratio {ratio:.3f}")
+    print(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
+    print(f"utilization {start_utilization:.2f}% at the start, {placed_utilization:.2f}% placed")
+    print(f"{pin_count} pins checked against the pin order")
+    if lengths:
+        print(f"scan chains: {len(lengths)}, lengths {min(lengths)} to {max(lengths)}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print("PASS floorplan and scan")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
