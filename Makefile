@@ -1,0 +1,97 @@
+include tools/tools.mk
+
+TOP = bev_splat
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+FUNC_SDC = constraints/bev_splat_func.sdc
+SHIFT_SDC = constraints/bev_splat_shift.sdc
+FLOW_SDC = constraints/bev_splat_flow.sdc
+SIGNOFF_CONFIG = signoff/bev_splat.toml
+
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/bev_splat.v
+SYNTH_SDC = $(SYNTH_DIR)/bev_splat.sdc
+
+# The layout stages set these to their last placed design.
+PLACED_DEF ?= build/layout/placed.def
+PLACED_NETLIST ?= build/layout/placed.v
+
+.DELETE_ON_ERROR:
+.PHONY: all synth sim equiv signoff-early ci FORCE
+
+all: synth
+
+# CONTENT STAMPS
+# A stage depends on build/NAME.sha alone. The stamp is rewritten only when
+# the names or contents of the stage's inputs change, so a fresh checkout with
+# new file dates redoes nothing that a restored build/ already holds.
+# Use: $(eval $(call stage_inputs,NAME,FILES))
+define stage_inputs
+build/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+$(eval $(call stage_inputs,synth,$(RTL_FILES) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl tools/tools.mk))
+
+synth: $(SYNTH_NETLIST)
+
+# The flow SDC reads the functional one from its own folder, so both are
+# copied next to the netlist.
+$(SYNTH_NETLIST): build/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_DIR) $(FLOW_SDC) $(TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(SYNTH_DIR)/bev_splat_func.sdc
+	cp $(FLOW_SDC) $(SYNTH_SDC)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@test -s $@
+
+# LAYOUT
+# flow/layout.mk holds the stages from the floorplan to routing. It reads
+# $(SYNTH_NETLIST) and the SDC files above, runs each stage with $(PNR), and
+# sets PLACED_DEF and PLACED_NETLIST. Its target place ends after scan
+# stitching and placement, which is as far as CI goes.
+-include flow/layout.mk
+
+# SIMULATION
+SIM_FILES = $(sort $(wildcard tb/*.sv)) $(RTL_FILES) models/fakeregfile_128x64.sv tests/models/icg_model.sv
+SIM_TESTS = random forward passes drain checksum axi reset_core reset_axi reset_both workload
+SIM_SEED ?= 1
+
+sim:
+	@mkdir -p build/sim
+	@failed=""; \
+	for test in $(SIM_TESTS); do \
+	  if $(SIM) $(SIM_FILES) --top $(TOP)_tb --seed $(SIM_SEED) +test=$$test > build/sim/$$test.log 2>&1; then \
+	    echo "sim $$test: passed"; \
+	  else \
+	    echo "sim $$test: FAILED, see build/sim/$$test.log"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	grep -h "FIGURE" build/sim/workload.log 2>/dev/null || true; \
+	test -z "$$failed" || { echo "sim failed:$$failed"; exit 1; }
+
+# EQUIVALENCE
+# The netlist is proved against the RTL with the hints of the synthesis that
+# produced it, so EQUIV_NETLIST must come from the current $(SYNTH_NETLIST).
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --work build/equiv $(RTL_FILES)
+
+# SIGN-OFF
+EARLY_INPUT ?= $(PLACED_DEF)
+
+signoff-early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) signoff-early
