@@ -24,10 +24,11 @@ flow_source $kit/setRC.tcl
 # The kit's own list bars the fractional sizes and the scan and gate cells.
 # DFFHQx4 has no scan twin and DFFASRHQN is never swapped, so both are barred
 # to leave only flops that the scan swap can replace. Flops and latches stay
-# LVT.
+# LVT. FAx1 is barred because its ripple chains of inverted carries missed
+# the placed clock by 94 ps on a 16-bit accumulator that the estimate passed.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
-  DFFHQx4* DFFLQx4* DFFASRHQN*
+  DFFHQx4* DFFLQx4* DFFASRHQN* FAx1*
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
   DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
 }
@@ -52,6 +53,10 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Synthesis aims 100 ps inside the clock, because its estimate leaves out the
+# derates and the wire and repair delays that the placed design adds.
+set_clock_uncertainty -setup 128 [get_clocks {clk axi_clk}]
 
 # SYNTHESIS
 file mkdir $out_dir/reports
