@@ -69,7 +69,10 @@ set_output_delay {*}$axi -min 0 $register_out
 
 # Resets
 # The reset pins may change at any time and enter only two-flop synchronizers,
-# so their paths get an upper bound in place of a clocked budget.
+# so their paths get an upper bound in place of a clocked budget. The zero
+# input delays only give the bound a launching clock.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 400 -from [get_ports {rst_n axi_rst_n}]
 
 # A synchronizer's first stage has no hold relation with an asynchronous pin.
