@@ -57,6 +57,7 @@ $(SYNTH_NETLIST): build/synth.sha
 # sets PLACED_DEF and PLACED_NETLIST. Its target place ends after scan
 # stitching and placement, which is as far as CI goes.
 -include flow/layout.mk
+-include flow/backend.mk
 
 # SIMULATION
 SIM_FILES = $(sort $(wildcard tb/*.sv)) $(RTL_FILES) models/fakeregfile_128x64.sv tests/models/icg_model.sv

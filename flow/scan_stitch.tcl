@@ -177,9 +177,10 @@ close $report
 set first_stages [llength [lsearch -all -index 2 $flops 1]]
 puts "SCAN $flop_count flops in $chain_count chains, $lockups lockup latches, $first_stages synchronizer first stages kept off the chain ends"
 
-# SCAN ENABLE TREE
+# PORT BUFFERS AND SCAN ENABLE TREE
 # The flow constraints leave scan_en free, so the repair buffers its net.
 read_sdc $::env(FLOW_SDC)
+buffer_ports
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -15,6 +15,14 @@ sdc = ["constraints/bev_splat_func.sdc"]
 name = "shift"
 sdc = ["constraints/bev_splat_shift.sdc"]
 
+# The specification budgets scan ports only in shift. In func they are timed
+# like the contribution ports beside them, since scan_out follows a flop there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
