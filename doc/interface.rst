@@ -2,7 +2,7 @@ Interface of bev_splat
 ======================
 
 This note gives everything that can be seen at the ports of ``bev_splat``, with
-``LANES`` at its value of 8. It is written so that a testbench can be built from
+``LANES`` at its value of 6. It is written so that a testbench can be built from
 it alone. Sizes that follow ``LANES`` are given as formulas.
 
 Ports
@@ -193,7 +193,10 @@ which contributions reach a cell does not change the result.
 
 A pass is the run of beats up to and including the one that carries
 ``up_last``. ``up_ready`` is low from the cycle after that beat is taken until
-the drain of the pass has ended and its checksum has been compared. A beat whose
+the last row of the pass has been read from the tile and its checksum has been
+compared. Up to five drain beats of the old pass can then still wait at the
+drain port while beats of the next pass are taken, because the tile is already
+clear. A beat whose
 mask is 0 is still taken and still counts as the end of a pass if it carries
 ``up_last``.
 
@@ -345,9 +348,12 @@ AXI4-Lite behaviour
   Any other hardware-updated register is read-only, so its update wins.
 * Writing CTRL.SHIFT while a drain runs does not change that drain, which
   uses the value copied when it started.
-* A request on CTRL.INJECT that is taken in the same cycle as a beat is taken
-  applies to the next accepted beat with a non-zero mask, which can be that
-  beat or a later one; the testbench must accept either.
+* A request on CTRL.INJECT written at ``axi_clk`` edge A applies to the first
+  beat with a non-zero mask taken at a core edge after A+1. A beat taken at A
+  or A+1 may or may not be the one, and the testbench must accept either.
+* A request on CTRL.INJECT written while the core is in reset may be dropped
+  or kept. One written three or more core edges before the core enters reset
+  is dropped, and one written after the reset has ended is kept.
 
 Clocks
 ------
