@@ -143,6 +143,9 @@ def pack_row(cells):
 
 
 def pack_beat(beat, lanes=8):
+    # A wider mask would run into the camera field.
+    if beat.mask >> lanes:
+        raise ValueError(f"mask {beat.mask:#x} is wider than {lanes} lanes")
     weight = sum((beat.weight[lane] & 0xFF) << (8 * lane) for lane in range(lanes))
     index = sum((beat.index[lane] & 0x3FF) << (10 * lane) for lane in range(lanes))
     word = pack_channels(beat.feature, 8)

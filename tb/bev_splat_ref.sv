@@ -2,14 +2,25 @@
 
 package bev_splat_ref;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int CELLS = 1024;
   localparam int ROWS = 128;
 
   // BEAT LAYOUT
-  // A beat is kept as one 192-bit word, in the layout of the generated vector file:
-  // {4'b0, last, camera[2:0], mask[7:0], index[79:0], weight[63:0], feature[31:0]}
-  typedef logic [191:0] beat_t;
+  // A beat is kept as one word in the layout of the generated vector file, packed from bit 0:
+  // {zero padding, last, camera[2:0], mask, index, weight, feature[31:0]}
+  localparam int BEAT_BITS = 192;
+  localparam int WEIGHT_LSB = 32;
+  localparam int INDEX_LSB = WEIGHT_LSB + 8*LANES;
+  localparam int MASK_LSB = INDEX_LSB + 10*LANES;
+  localparam int CAMERA_LSB = MASK_LSB + LANES;
+  localparam int LAST_BIT = CAMERA_LSB + 3;
+  localparam int BEAT_USED = LAST_BIT + 1;
+
+  typedef logic [BEAT_BITS-1:0] beat_t;
+  typedef logic [8*LANES-1:0] weight_t;
+  typedef logic [10*LANES-1:0] index_t;
+  typedef logic [LANES-1:0] mask_t;
 
   function automatic logic [7:0] beat_feature(beat_t beat, int channel);
     /* verilator no_inline_task */
@@ -18,33 +29,36 @@ package bev_splat_ref;
 
   function automatic logic [7:0] beat_weight(beat_t beat, int lane);
     /* verilator no_inline_task */
-    return beat[32 + 8*lane +: 8];
+    return beat[WEIGHT_LSB + 8*lane +: 8];
   endfunction
 
   function automatic logic [9:0] beat_index(beat_t beat, int lane);
     /* verilator no_inline_task */
-    return beat[96 + 10*lane +: 10];
+    return beat[INDEX_LSB + 10*lane +: 10];
   endfunction
 
-  function automatic logic [7:0] beat_mask(beat_t beat);
+  function automatic mask_t beat_mask(beat_t beat);
     /* verilator no_inline_task */
-    return beat[183:176];
+    return beat[MASK_LSB +: LANES];
   endfunction
 
   function automatic logic [2:0] beat_camera(beat_t beat);
     /* verilator no_inline_task */
-    return beat[186:184];
+    return beat[CAMERA_LSB +: 3];
   endfunction
 
   function automatic logic beat_last(beat_t beat);
     /* verilator no_inline_task */
-    return beat[187];
+    return beat[LAST_BIT];
   endfunction
 
-  function automatic beat_t make_beat(logic [31:0] feature, logic [63:0] weight, logic [79:0] index,
-                                      logic [7:0] mask, logic [2:0] camera, logic last);
+  function automatic beat_t make_beat(logic [31:0] feature, weight_t weight, index_t index,
+                                      mask_t mask, logic [2:0] camera, logic last);
     /* verilator no_inline_task */
-    return {4'b0, last, camera, mask, index, weight, feature};
+    beat_t beat;
+    beat = '0;
+    beat[BEAT_USED-1:0] = {last, camera, mask, index, weight, feature};
+    return beat;
   endfunction
 
   // ARITHMETIC
@@ -111,15 +125,15 @@ package bev_splat_ref;
   endfunction
 
   // Beat that puts one product per masked lane into the given cells (weight 16 gives p = f).
-  function automatic beat_t exact_beat(input logic [31:0] feature, input logic [79:0] index, input logic [7:0] mask,
-                                       input logic [2:0] camera, input logic last, input logic [63:0] weight = {8{8'd16}});
+  function automatic beat_t exact_beat(input logic [31:0] feature, input index_t index, input mask_t mask,
+                                       input logic [2:0] camera, input logic last, input weight_t weight = {LANES{8'd16}});
     /* verilator no_inline_task */
     return make_beat(feature, weight, index, mask, camera, last);
   endfunction
 
-  function automatic logic [79:0] same_index(input logic [9:0] tile_cell);
+  function automatic index_t same_index(input logic [9:0] tile_cell);
     /* verilator no_inline_task */
-    return {8{tile_cell}};
+    return {LANES{tile_cell}};
   endfunction
 
   // STIMULUS
@@ -191,9 +205,9 @@ package bev_splat_ref;
     // index modes: 0 uniform, 1 a few rows, 2 one cell, 3 one bank, 4 one row
     function beat_t beat(int index_mode, int mask_mode, logic last, logic [9:0] base);
       logic [31:0] features;
-      logic [63:0] weights;
-      logic [79:0] index;
-      logic [7:0] mask;
+      weight_t weights;
+      index_t index;
+      mask_t mask;
       logic [9:0] tile_cell;
       for (int k = 0; k < 4; k++)
         features[8*k +: 8] = feature();
@@ -222,7 +236,7 @@ package bev_splat_ref;
       beat_t value;
       value = beat(index_mode, mask_mode, last, base);
       value[31:0] = small_feature(limit);
-      value[95:32] = {8{8'd16}};
+      value[WEIGHT_LSB +: 8*LANES] = {LANES{8'd16}};
       return value;
     endfunction
 

@@ -149,6 +149,15 @@ module bev_splat_tb;
     return stimulus.small_feature(range);
   endfunction
 
+  // lane 0 on the given cell, the other lanes on random cells
+  function automatic index_t first_lane_index(input logic [9:0] tile_cell);
+    index_t index;
+    for (int l = 1; l < LANES; l++)
+      index[10*l +: 10] = random32();
+    index[9:0] = tile_cell;
+    return index;
+  endfunction
+
   function automatic beat_t random_beat(input int index_mode, input int mask_mode, input logic last,
                                         input logic [9:0] base = 0);
     return stimulus.beat(index_mode, mask_mode, last, base);
@@ -1102,7 +1111,7 @@ module bev_splat_tb;
       if (up_gap_queue[0] > 0)
         up_gap_queue[0] = up_gap_queue[0] - 1;
       else begin
-        {up_last, up_camera, up_mask, up_index, up_weight, up_feature} = up_queue[0][187:0];
+        {up_last, up_camera, up_mask, up_index, up_weight, up_feature} = up_queue[0][BEAT_USED-1:0];
         up_queue.delete(0);
         up_gap_queue.delete(0);
         up_presenting = 1'b1;
@@ -1111,8 +1120,10 @@ module bev_splat_tb;
     up_valid = up_presenting;
     if (!up_presenting) begin
       up_feature = idle_stimulus.next32();
-      up_weight = {idle_stimulus.next32(), idle_stimulus.next32()};
-      up_index = {idle_stimulus.next32(), idle_stimulus.next32(), idle_stimulus.next32()};
+      for (int l = 0; l < LANES; l++) begin
+        up_weight[8*l +: 8] = idle_stimulus.next32();
+        up_index[10*l +: 10] = idle_stimulus.next32();
+      end
       up_mask = idle_stimulus.next32();
       up_camera = idle_stimulus.next32();
       up_last = idle_stimulus.next32() % 2;
@@ -1565,7 +1576,7 @@ module bev_splat_tb;
 
 
   function automatic void close_stage();
-    stage_beats[stage_beats.size() - 1][187] = 1'b1;
+    stage_beats[stage_beats.size() - 1][LAST_BIT] = 1'b1;
   endfunction
 
   task automatic wait_irq(input bit level, input int limit = 400);
@@ -1672,11 +1683,12 @@ module bev_splat_tb;
     beats = 0;
     passes = 0;
     while (passes < 3 && beats < 4096) begin
-      if (file_beats[beats][191:188] !== 4'b0) begin
-        fail("vector file ends before its third pass");
+      // A file packed for another lane count stops here, at its padding or at the fill after it.
+      if (file_beats[beats][BEAT_BITS-1:BEAT_USED] !== '0) begin
+        fail($sformatf("vector beat %0d is missing or has bits set above bit %0d", beats, LAST_BIT));
         return;
       end
-      if (file_beats[beats][187])
+      if (beat_last(file_beats[beats]))
         passes++;
       beats++;
     end
@@ -1692,7 +1704,7 @@ module bev_splat_tb;
       do begin
         stage(file_beats[beats], 0);
         beats++;
-      end while (!file_beats[beats - 1][187]);
+      end while (!beat_last(file_beats[beats - 1]));
       launch(int'(file_shift[p][3:0]));
       wait_pass_done();
       csr_expect(ADDR_CHECK_LO, file_sums[9*p][31:0]);
@@ -1745,8 +1757,8 @@ module bev_splat_tb;
     logic [6:0] row;
     logic [6:0] rows [4];
     logic [9:0] tile_cell;
-    logic [79:0] index;
-    logic [63:0] weight;
+    index_t index;
+    weight_t weight;
     csr_write(ADDR_IRQ_ENABLE, 32'h1);
 
     // one lane a beat: a row comes back after d pops, with other rows of the bank,
@@ -1756,7 +1768,7 @@ module bev_splat_tb;
         for (int b = 0; b < 8; b++) begin
           row = random32();
           for (int hit = 0; hit < 6; hit++) begin
-            stage(exact_beat(small_feature(), {random32(), random32(), 6'b0, row, 3'(b)}, 8'h01, random32(), 1'b0),
+            stage(exact_beat(small_feature(), first_lane_index({row, 3'(b)}), mask_t'(1), random32(), 1'b0),
                   (variant == 1 && hit > 0) ? d - 1 : 0);
             if (variant != 1 && hit < 5)
               for (int f = 1; f < d; f++) begin
@@ -1764,7 +1776,7 @@ module bev_splat_tb;
                   tile_cell = {row + 7'(f), 3'(b)};
                 else
                   tile_cell = {7'(random32()), 3'(b + random_range(1, 7))};
-                stage(exact_beat(small_feature(), {random32(), random32(), 6'b0, tile_cell}, 8'h01, random32(), 1'b0), 0);
+                stage(exact_beat(small_feature(), first_lane_index(tile_cell), mask_t'(1), random32(), 1'b0), 0);
               end
           end
         end
@@ -1773,7 +1785,7 @@ module bev_splat_tb;
         check_pass_registers();
       end
 
-    note("eight lanes into one bank, repeating every d lanes, back to back and with gaps");
+    note("every lane into one bank, repeating every d lanes, back to back and with gaps");
     for (int d = 1; d <= 4; d++)
       for (int bubbles = 0; bubbles < 2; bubbles++) begin
         for (int b = 0; b < 8; b++)
@@ -1782,7 +1794,7 @@ module bev_splat_tb;
               rows[r] = random32();
             for (int l = 0; l < LANES; l++)
               index[10*l +: 10] = {rows[l % d], 3'(b)};
-            stage(exact_beat(small_feature(3), index, 8'hFF, random32(), 1'b0), bubbles ? random_range(0, 6) : 0);
+            stage(exact_beat(small_feature(3), index, '1, random32(), 1'b0), bubbles ? random_range(0, 6) : 0);
           end
         close_stage();
         run_pass(-2);
@@ -1795,7 +1807,7 @@ module bev_splat_tb;
       for (int n = 0; n < 10; n++) begin
         for (int l = 0; l < LANES; l++)
           weight[8*l +: 8] = variant == 0 ? 8'd16 : random_weight();
-        stage(exact_beat(variant == 0 ? small_feature(1) : random32(), same_index(tile_cell), 8'hFF, random32(), n == 9, weight),
+        stage(exact_beat(variant == 0 ? small_feature(1) : random32(), same_index(tile_cell), '1, random32(), n == 9, weight),
               variant == 2 ? random_range(0, 3) : 0);
       end
       run_pass(-2);
@@ -1817,7 +1829,7 @@ module bev_splat_tb;
   // PASS BOUNDARIES
   task automatic test_passes();
     int gaps [8] = '{0, 1, 2, 3, 5, 12, 20, 40};
-    logic [79:0] index;
+    index_t index;
     csr_write(ADDR_IRQ_ENABLE, 32'h1);
 
     note("one-beat passes after an idle gap");
@@ -1848,13 +1860,13 @@ module bev_splat_tb;
       check_pass_registers();
     end
 
-    note("last lanes granted into empty queues, in eight banks and in one bank");
+    note("last lanes granted into empty queues, one bank per lane and all in one bank");
     for (int variant = 0; variant < 2; variant++) begin
       for (int i = 0; i < 20; i++)
         stage(small_beat(0, 0, 1'b0), 0);
       for (int l = 0; l < LANES; l++)
         index[10*l +: 10] = variant == 0 ? {7'(random32()), 3'(l)} : {7'(random32()), 3'd5};
-      stage(exact_beat(small_feature(), index, 8'hFF, random32(), 1'b1), 40);
+      stage(exact_beat(small_feature(), index, '1, random32(), 1'b1), 40);
       run_pass(-1);
       check_pass_registers();
     end
@@ -1885,7 +1897,7 @@ module bev_splat_tb;
       for (int k = 0; k < 4; k++) begin
         step[k] = 0;
         if (rest[k] > 127 || rest[k] < -128) begin
-          step[k] = (rest[k] > 0 ? rest[k] + 64 : rest[k] - 64) / 128;
+          step[k] = (rest[k] > 0 ? rest[k] + 8*LANES : rest[k] - 8*LANES) / (16*LANES);
           if (step[k] > 127)
             step[k] = 127;
           if (step[k] < -128)
@@ -1896,15 +1908,15 @@ module bev_splat_tb;
       end
       if (!big)
         break;
-      stage(exact_beat(feature, same_index(tile_cell), 8'hFF, random32(), 1'b0, {8{8'd255}}), 0);
+      stage(exact_beat(feature, same_index(tile_cell), '1, random32(), 1'b0, {LANES{8'd255}}), 0);
       for (int k = 0; k < 4; k++) begin
         products = product(feature[8*k +: 8], 8'd255);
-        rest[k] = rest[k] - 8 * int'($signed(products));
+        rest[k] = rest[k] - LANES * int'($signed(products));
       end
     end
     for (int k = 0; k < 4; k++)
       feature[8*k +: 8] = rest[k][7:0];
-    stage(exact_beat(feature, {random32(), random32(), 6'b0, tile_cell}, 8'h01, random32(), 1'b0), 0);
+    stage(exact_beat(feature, first_lane_index(tile_cell), mask_t'(1), random32(), 1'b0), 0);
   endtask
 
   task automatic stage_shift_corners(input int s);
@@ -2015,7 +2027,8 @@ module bev_splat_tb;
   task automatic test_checksum();
     int count;
     int tile_cell;
-    logic [79:0] index;
+    index_t index;
+    mask_t mask;
     logic [31:0] feature;
     logic [63:0] clean;
     logic [31:0] word;
@@ -2059,7 +2072,7 @@ module bev_splat_tb;
 
     note("sums that wrap in every channel");
     for (int i = 0; i < 200; i++)
-      stage(make_beat(chance(50) ? 32'h7F7F7F7F : 32'h80808080, {8{8'd255}}, {8{10'(random32())}}, 8'hFF, 3'(i % 8), i == 199), 0);
+      stage(make_beat(chance(50) ? 32'h7F7F7F7F : 32'h80808080, {LANES{8'd255}}, {LANES{10'(random32())}}, '1, 3'(i % 8), i == 199), 0);
     run_pass(-2);
     check_pass_registers();
     check_camera_registers();
@@ -2077,10 +2090,12 @@ module bev_splat_tb;
     tile_cell = random_range(0, 1023);
     for (int l = 0; l < LANES; l++)
       index[10*l +: 10] = l == 3 ? 10'(tile_cell) : 10'(tile_cell + 1 + l);
+    mask = ~mask_t'(7);
+    mask[LANES-2] = 1'b0;
     feature = small_feature();
-    stage(exact_beat(feature, index, 8'b1011_1000, 3'd2, 1'b0), 0);
+    stage(exact_beat(feature, index, mask, 3'd2, 1'b0), 0);
     for (int i = 0; i < 20; i++)
-      stage(exact_beat(small_feature(), {8{10'(tile_cell + 100 + i)}}, 8'hFF, random32(), i == 19), 0);
+      stage(exact_beat(small_feature(), same_index(10'(tile_cell + 100 + i)), '1, random32(), i == 19), 0);
     run_pass(-1);
     if (injections_applied != applied + 1 || last_inject_cell != tile_cell)
       fail($sformatf("corruption expected in cell %0d, model applied it to %0d", tile_cell, last_inject_cell));

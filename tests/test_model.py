@@ -8,11 +8,19 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from bev_model import Beat, BevSplat, drain_byte, pack_beat, pack_row, product  # noqa: E402
+from make_cases import LANES  # noqa: E402
+
+# lowest bit of index, mask and camera, and the last flag, by lane count
+LAYOUTS = {
+    6: (80, 140, 146, 149),
+    7: (88, 158, 165, 168),
+    8: (96, 176, 184, 187),
+}
 
 
 def one_lane_beat(feature, weight, cell, camera=0, last=False, lane=0, mask=None):
-    weights = [0] * 8
-    indices = [0] * 8
+    weights = [0] * LANES
+    indices = [0] * LANES
     weights[lane] = weight
     indices[lane] = cell
     return Beat(tuple(feature), weights, indices, 1 << lane if mask is None else mask, camera, last)
@@ -68,7 +76,7 @@ def test_drain_rounding_and_saturation(word, shift, expected):
 # ACCUMULATION
 
 def test_wrap_at_two_to_the_sixteen():
-    model = BevSplat()
+    model = BevSplat(LANES)
     for _ in range(33):
         model.accept(one_lane_beat((127, -128, 0, 1), 255, 517, camera=6))
 
@@ -82,17 +90,19 @@ def test_wrap_at_two_to_the_sixteen():
     assert not result.mismatch
 
 
-def test_lanes_on_one_cell_all_add():
-    model = BevSplat()
-    beat = Beat((16, -16, 1, 0), [16, 32, 48, 64, 80, 96, 112, 128], [9] * 8, 0xFF, camera=2)
+@pytest.mark.parametrize("lanes, total, small", [(6, 336, 21), (7, 448, 28), (8, 576, 36)])
+def test_lanes_on_one_cell_all_add(lanes, total, small):
+    model = BevSplat(lanes)
+    beat = Beat((16, -16, 1, 0), [16 * (lane + 1) for lane in range(lanes)], [9] * lanes, (1 << lanes) - 1,
+                camera=2)
     model.accept(beat)
-    assert model.tile[9] == [576, (-576) % 65536, 36, 0]
-    assert model.camera_sums[2] == [576, (-576) % 65536, 36, 0]
+    assert model.tile[9] == [total, (-total) % 65536, small, 0]
+    assert model.camera_sums[2] == [total, (-total) % 65536, small, 0]
 
 
 def test_empty_mask_beat():
-    model = BevSplat()
-    model.accept(Beat((100, 100, 100, 100), [255] * 8, list(range(8)), 0, camera=1, last=True))
+    model = BevSplat(LANES)
+    model.accept(Beat((100, 100, 100, 100), [255] * LANES, list(range(LANES)), 0, camera=1, last=True))
     assert all(cell == [0, 0, 0, 0] for cell in model.tile)
     assert model.camera_sums[1] == [0, 0, 0, 0]
     assert not model.pass_open
@@ -104,7 +114,7 @@ def test_empty_mask_beat():
 
 
 def test_drain_clears_and_resets_sums():
-    model = BevSplat()
+    model = BevSplat(LANES)
     model.accept(one_lane_beat((64, 0, 0, 0), 32, 1023, camera=7))
     first = model.drain(3)
     assert first.rows[127][7] == [16, 0, 0, 0]
@@ -117,12 +127,12 @@ def test_drain_clears_and_resets_sums():
 # INJECTION
 
 def test_injection_corrupts_one_product_after_the_checksum():
-    model = BevSplat()
+    model = BevSplat(LANES)
     model.request_injection()
 
     # The empty beat is skipped and lane 1 is the lowest enabled lane of the next one.
     model.accept(one_lane_beat((50, 0, 0, 0), 200, 300, mask=0))
-    model.accept(Beat((3, 3, 3, 3), [0, 8, 8, 0, 0, 0, 0, 0], [0, 40, 41, 0, 0, 0, 0, 0],
+    model.accept(Beat((3, 3, 3, 3), [0, 8, 8] + [0] * (LANES - 3), [0, 40, 41] + [0] * (LANES - 3),
                       0b0110, camera=4))
     model.accept(one_lane_beat((3, 0, 0, 0), 8, 42))
     assert not model.inject_pending
@@ -140,7 +150,7 @@ def test_injection_corrupts_one_product_after_the_checksum():
 
 
 def test_injection_on_negative_product():
-    model = BevSplat()
+    model = BevSplat(LANES)
     model.request_injection()
     model.request_injection()
     model.accept(one_lane_beat((-128, 0, 0, 0), 255, 2, lane=5))
@@ -153,18 +163,28 @@ def test_injection_on_negative_product():
 
 # PACKING
 
-def test_beat_packing():
-    beat = Beat((1, -1, 2, -128), [0x11 * (lane + 1) for lane in range(8)],
-                [lane * 100 + 3 for lane in range(8)], 0xA5, camera=5, last=True)
-    word = pack_beat(beat)
+@pytest.mark.parametrize("lanes", sorted(LAYOUTS))
+def test_beat_packing(lanes):
+    index_low, mask_low, camera_low, last_bit = LAYOUTS[lanes]
+    mask = 0xA5 & ((1 << lanes) - 1)
+    beat = Beat((1, -1, 2, -128), [0x11 * (lane + 1) for lane in range(lanes)],
+                [lane * 100 + 3 for lane in range(lanes)], mask, camera=5, last=True)
+    word = pack_beat(beat, lanes)
     assert word & 0xFFFFFFFF == 0x80_02_FF_01
     assert (word >> 32) & 0xFF == 0x11
-    assert (word >> 88) & 0xFF == 0x88
-    assert (word >> 96) & 0x3FF == 3
-    assert (word >> 166) & 0x3FF == 703
-    assert (word >> 176) & 0xFF == 0xA5
-    assert (word >> 184) & 0x7 == 5
-    assert (word >> 187) & 0x1F == 1
+    assert (word >> (index_low - 8)) & 0xFF == 0x11 * lanes
+    assert (word >> index_low) & 0x3FF == 3
+    assert (word >> (mask_low - 10)) & 0x3FF == (lanes - 1) * 100 + 3
+    assert (word >> mask_low) & ((1 << lanes) - 1) == mask
+    assert (word >> camera_low) & 0x7 == 5
+    assert word >> last_bit == 1
+
+
+def test_beat_packing_rejects_a_wide_mask():
+    beat = Beat((0, 0, 0, 0), [0] * 8, [0] * 8, 0x40)
+    with pytest.raises(ValueError):
+        pack_beat(beat, 6)
+    assert pack_beat(beat, 7) >> LAYOUTS[7][1] == 0x40
 
 
 def test_row_packing():
@@ -198,5 +218,7 @@ def test_cases_have_the_stated_sizes():
     assert {len(word) for word in words("model_drain.hex")} == {64}
     assert len(words("model_sums.hex")) == 3 * 9
     assert {len(word) for word in words("model_sums.hex")} == {16}
-    last_flags = [int(word, 16) >> 187 & 1 for word in words("model_beats.hex")]
-    assert [position for position, flag in enumerate(last_flags) if flag] == [299, 300, 360]
+    last_bit = LAYOUTS[LANES][3]
+    beats = [int(word, 16) for word in words("model_beats.hex")]
+    assert all(beat >> (last_bit + 1) == 0 for beat in beats)
+    assert [position for position, beat in enumerate(beats) if beat >> last_bit & 1] == [299, 300, 360]
