@@ -16,7 +16,7 @@ PLACED_DEF ?= build/layout/placed.def
 PLACED_NETLIST ?= build/layout/placed.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim equiv signoff-early ci FORCE
+.PHONY: all synth sim xcheck equiv signoff-early ci FORCE
 
 all: synth
 
@@ -77,6 +77,16 @@ sim:
 	grep -h "FIGURE" build/sim/workload.log 2>/dev/null || true; \
 	test -z "$$failed" || { echo "sim failed:$$failed"; exit 1; }
 
+# FOUR-STATE RESET CHECK
+XCHECK_FILES = tests/xcheck/bev_splat_xcheck_tb.sv $(RTL_FILES) models/fakeregfile_128x64.sv tests/models/icg_model.sv
+
+xcheck:
+	@mkdir -p build/xcheck
+	$(SIM) $(XCHECK_FILES) --top $(TOP)_xcheck_tb > build/xcheck/xcheck.log 2>&1 \
+	  || { tail -n 20 build/xcheck/xcheck.log; exit 1; }
+	@grep -h "XCHECK" build/xcheck/xcheck.log
+	@grep -q "XCHECK PASS" build/xcheck/xcheck.log
+
 # EQUIVALENCE
 # The netlist is proved against the RTL with the hints of the synthesis that
 # produced it, so EQUIV_NETLIST must come from the current $(SYNTH_NETLIST).
@@ -89,10 +99,18 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 EARLY_INPUT ?= $(PLACED_DEF)
 
 signoff-early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
+
+# LANDING TEST
+# Sign-off of the sources and the bench, the model's tests, the flow through
+# placement with its floorplan and scan check, equivalence of the placed
+# netlist, the early sign-off run on the placed design and the reset check.
+PYTEST ?= python3 -m pytest
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(PYTEST) -q tests
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early
+	$(MAKE) xcheck
