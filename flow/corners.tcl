@@ -84,8 +84,8 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 file mkdir $layout/reports
 
 # SRAM PIN COLUMNS
-# Where an M5 track runs through an SRAM's pin column, the router drops vias onto those pins,
-# and their M4 landing ends too close to the SRAM's own VSS rail. That track is blocked along
+# Where an M5 track runs through or just beside an SRAM's pin column, the router drops vias
+# onto those pins, and their M4 landing ends too close to the SRAM's own supply rails. That track is blocked along
 # the pins while the router runs, so the pins are reached on M4, and the blockage is removed
 # again before the database is written.
 proc block_pin_tracks {} {
@@ -109,6 +109,10 @@ proc block_pin_tracks {} {
       }
     }
     if {$left eq ""} continue
+    # A track just inside the macro edge is as harmful as one through the column.
+    set margin [expr {int(0.1 * [$block getDbUnitsPerMicron])}]
+    set left [expr {$left - $margin}]
+    set right [expr {$right + $margin}]
     set first [expr {int(ceil(double($left - $origin) / $step))}]
     for {set index $first} {$origin + $index * $step <= $right} {incr index} {
       set x [expr {$origin + $index * $step}]

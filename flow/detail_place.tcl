@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 set constraints $::env(FUNC_SDC)
 source [file dirname [info script]]/constraints.tcl
 
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 source [file dirname [info script]]/checks.tcl

@@ -38,6 +38,14 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 set final [routed_overflow -end_incremental -allow_congestion -verbose -congestion_report_file $layout/reports/10_congestion.rpt]
+
+# The incremental pass reroutes only the nets that repair touched. Where a few
+# tracks still overflow, all nets are routed again around the repaired cells.
+if {[lindex $final 2] > 0} {
+  puts "incremental global route overflow: [lindex $final 2], routing all nets again"
+  set final [routed_overflow -allow_congestion -verbose -congestion_iterations 100 \
+    -congestion_report_file $layout/reports/10_congestion.rpt]
+}
 set handle [open $layout/reports/10_overflow.txt w]
 puts $handle "horizontal [lindex $final 0]\nvertical [lindex $final 1]\ntotal [lindex $final 2]"
 close $handle
