@@ -16,7 +16,7 @@ PLACED_DEF ?= build/layout/placed.def
 PLACED_NETLIST ?= build/layout/placed.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth sim xcheck equiv signoff-early ci FORCE
+.PHONY: all synth views sim xcheck equiv signoff-early signoff ci FORCE
 
 all: synth
 
@@ -59,6 +59,16 @@ $(SYNTH_NETLIST): build/synth.sha
 -include flow/layout.mk
 -include flow/backend.mk
 
+# VIEWS
+# The SRAM's power view without its internal power, since the limits count each
+# SRAM at a fixed power of its own.
+MACRO_VIEW = build/views/fakeregfile_128x64.lib
+
+views: $(MACRO_VIEW)
+
+$(MACRO_VIEW): scripts/macro_power_view.py
+	python3 scripts/macro_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
 # SIMULATION
 SIM_FILES = $(sort $(wildcard tb/*.sv)) $(RTL_FILES) models/fakeregfile_128x64.sv tests/models/icg_model.sv
 SIM_TESTS = random forward passes drain checksum axi reset_core reset_axi reset_both workload
@@ -98,8 +108,21 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # SIGN-OFF
 EARLY_INPUT ?= $(PLACED_DEF)
 
-signoff-early: $(EARLY_INPUT)
+signoff-early: $(EARLY_INPUT) views
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
+
+# FULL SIGN-OFF
+# Everything from the sources to GDS, the project's own checks of what the
+# sign-off command does not measure, then the command itself. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift
+
+signoff: views
+	@status=0; \
+	$(MAKE) final || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check: FAILED"; status=1; }; done; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
 
 # LANDING TEST
 # Sign-off of the sources and the bench, the model's tests, the flow through
@@ -107,7 +130,7 @@ signoff-early: $(EARLY_INPUT)
 # netlist, the early sign-off run on the placed design and the reset check.
 PYTEST ?= python3 -m pytest
 
-ci:
+ci: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 	$(PYTEST) -q tests
 	$(MAKE) place

@@ -1,4 +1,4 @@
-include = "signoff/bev_splat.limits.toml"
+include = ["signoff/bev_splat.limits.toml", "signoff/bev_splat.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
@@ -26,6 +26,12 @@ output_ns = [0.0, 0.400]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk tree to the axi_clk tree"
 
 [[inserted]]
 hold = { scan_en = 0 }
