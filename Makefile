@@ -58,6 +58,7 @@ $(SYNTH_NETLIST): build/synth.sha
 # stitching and placement, which is as far as CI goes.
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/scan.mk
 
 # VIEWS
 # The SRAM's power view without its internal power, since the limits count each
@@ -137,3 +138,4 @@ ci: views
 	$(MAKE) equiv
 	$(MAKE) signoff-early
 	$(MAKE) xcheck
+	$(MAKE) scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
