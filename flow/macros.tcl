@@ -41,12 +41,14 @@ set banks [lsort -integer -index 0 $banks]
 # Banks 2p (MY) and 2p+1 (R0) form pair p, with their pin edges facing a
 # shared channel. The pairs are centred in four equal slots of the core.
 set channel 18.0
-set site_width 0.054
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set slot [expr {$core_width / 4.0}]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [expr {$m5_origin / double($dbu)}]
+set m5_step [expr {$m5_step / double($dbu)}]
 
 foreach {bank inst} [join $banks] {
   set master [$inst getMaster]
@@ -60,7 +62,12 @@ foreach {bank inst} [join $banks] {
     set x [expr {$centre + $channel / 2.0}]
     set orientation R0
   }
-  set x [expr {$core_left + $site_width * round(($x - $core_left) / $site_width)}]
+  # The pin column's outer edge goes on an M5 track. The router then lands its
+  # via on the edge and puts the M4 patch outside the macro; a via inside the
+  # column puts the patch against the macro's own M4 supply rail.
+  set edge [expr {$bank % 2 == 0 ? $x + $width : $x}]
+  set edge [expr {$m5_origin + $m5_step * round(($edge - $m5_origin) / $m5_step)}]
+  set x [expr {$bank % 2 == 0 ? $edge - $width : $edge}]
   set y [expr {$core_top - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -17,6 +17,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
+# M6 and M7 straps at 5.4 and 10.8 um brought the VSS drop from 3.00% to 2.15%,
+# mostly at the clock buffers between the SRAMs on the north edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -35,11 +37,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# M5 straps cross each macro's M4 rails and join the core's M6.
+# M5 straps cross each macro's M4 rails and join the core's M6. M7 straps over
+# each macro take its 4 mW up to the mesh where it is drawn. Without them the
+# VSS drop was 2.98% at bank 7, and denser M6 and M7 over the whole core
+# overflowed global routing.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 

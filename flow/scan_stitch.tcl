@@ -149,27 +149,32 @@ for {set k 0} {$k < $chain_count} {incr k} {
     incr position
   }
 
-  # The scan output leaves its tie cell for the chain's last flop.
+  # The scan output leaves its tie cell, and the port buffer that synthesis put
+  # after it, for the chain's last flop. Left in place, the buffer would drive
+  # a net that the netlist writer names after the port.
   set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$old_net != "NULL" && [llength [$old_net getBTerms]] == 0} {
+  while {$old_net != "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set driver ""
     set loads 0
     foreach iterm [$old_net getITerms] {
       if {[$iterm isInputSignal]} {
         incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    if {$loads == 0} {
-      foreach iterm [$old_net getITerms] {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
+    if {$loads > 0 || $driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} break
+    set next_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set next_net [$iterm getNet] }
     }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
   }
   puts "SCAN chain $k: [llength [lindex $chains $k]] flops"
 }
