@@ -16,7 +16,7 @@ PLACED_DEF ?= build/layout/placed.def
 PLACED_NETLIST ?= build/layout/placed.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth views sim xcheck equiv signoff-early signoff ci FORCE
+.PHONY: all synth views sim xcheck equiv signoff-early signoff ci ci-signoff ci-model ci-scan FORCE
 
 all: synth
 
@@ -131,11 +131,21 @@ signoff: views
 # netlist, the early sign-off run on the placed design and the reset check.
 PYTEST ?= python3 -m pytest
 
+CI_STEPS = ci-signoff ci-model place equiv signoff-early xcheck ci-scan
+
 ci: views
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci step $$step: FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-model:
 	$(PYTEST) -q tests
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) signoff-early
-	$(MAKE) xcheck
+
+ci-scan: $(PLACED_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
