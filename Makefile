@@ -142,7 +142,7 @@ ci: views
 	test $$failed -eq 0
 
 ci-signoff: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-model:
 	$(PYTEST) -q tests
