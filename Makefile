@@ -16,7 +16,7 @@ PLACED_DEF ?= build/layout/placed.def
 PLACED_NETLIST ?= build/layout/placed.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth views sim xcheck equiv signoff-early signoff ci ci-signoff ci-model ci-scan FORCE
+.PHONY: all synth views handoff sim xcheck equiv signoff-early signoff ci ci-signoff ci-model ci-scan FORCE
 
 all: synth
 
@@ -111,6 +111,21 @@ EARLY_INPUT ?= $(PLACED_DEF)
 
 signoff-early: $(EARLY_INPUT) views
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the pin order, for
+# the integrator. Each Liberty view is written in a session of its own.
+HANDOFF_DIR = build/layout/views
+
+handoff: final views
+	for corner in ss ff; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath build/layout) LAYOUT_THREADS=4 \
+	  FUNC_SDC=$(abspath $(FUNC_SDC)) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CORNER=$$corner \
+	  $(PNR) -log build/layout/logs/views_$$corner.log flow/views.tcl > /dev/null \
+	  || { tail -n 20 build/layout/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp flow/pin_order.txt $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 # FULL SIGN-OFF
 # Everything from the sources to GDS, the project's own checks of what the
