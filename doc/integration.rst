@@ -9,7 +9,8 @@ the clocks and resets, the port budgets and the supply.
 Hand-off views
 --------------
 
-Every view is built by the Makefile from the checkout and the installed tools.
+Every view is built from the checkout and the installed tools by ``make
+handoff``, which writes them into ``build/layout/views``.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +22,13 @@ Every view is built by the Makefile from the checkout and the installed tools.
    * - LEF
      - outline, pins on M5 and M7, routing obstructions and the M9 supply straps
    * - Liberty, SS and FF
-     - timing of every port against ``clk`` and ``axi_clk``, SS at 0.63 V and 100 C, FF for hold
+     - timing of every port against ``clk`` and ``axi_clk``, SS at 0.63 V and 100 C, FF for hold, each written in a session with that corner alone
    * - netlist
      - the routed Verilog netlist with scan chains stitched
    * - SPEF
      - parasitics of the routed block
    * - SDC
-     - the block's constraints for both modes, as signed off
+     - the functional constraints without the driving cell, as the Liberty views were written (both modes as signed off are in ``constraints/``)
    * - pin order
      - the committed pin-order file that the pin script reads
 
@@ -40,7 +41,7 @@ Pin order
 Every port is on the south edge, on M5 and M7. West to east the groups are:
 
 #. contributions: ``up_valid``, ``up_ready``, ``up_feature``, ``up_weight``,
-   ``up_index``, ``up_mask``, ``up_camera``, ``up_last`` (190 pins)
+   ``up_index``, ``up_mask``, ``up_camera``, ``up_last`` (152 pins at six lanes)
 #. drain: ``dr_valid``, ``dr_ready``, ``dr_data``, ``dr_last`` (259 pins)
 #. AXI4-Lite and ``irq`` (113 pins)
 #. clocks, resets and test: ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,

@@ -324,7 +324,8 @@ writes.
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, one ``axi_clk``
 cycle after the register changes.
 
-Every other address in 0x000 to 0xFFC is unmapped. A read from it returns
+Address bits 1 and 0 are ignored, so an access goes to the word that holds its
+byte address. Every other word address in 0x000 to 0xFFC is unmapped. A read from it returns
 SLVERR with data 0, and a write to it returns SLVERR and changes nothing. A
 write to a read-only register returns OKAY and changes nothing. Byte strobes
 apply to CTRL, STATUS, IRQ_STATUS and IRQ_ENABLE, so a field changes only where
