@@ -109,3 +109,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - not recorded
      - 05-grid-and-pins
+   * - 10
+     - whole flow from the committed scripts
+     - SIGNOFF PASS
+     - +42.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,112
+     - 07-signoff-pass
