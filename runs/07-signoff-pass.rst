@@ -40,9 +40,9 @@ design input) wrote the file and ended:
    * - clock skew, port-register skew
      - 35 ps, 29 ps
      - 24 ps, 14 ps
-   * - insertion clk, axi_clk at SS (own report)
-     - 267 ps, 276 ps
-     - 267 ps, 281 ps
+   * - mean clock arrival clk, axi_clk at SS
+     - 278 ps, 290 ps
+     - 268 ps, 281 ps
    * - worst hold between the domains, FF (own report)
      - not recorded
      - +11.7 ps (clk to axi_clk), +37.2 ps (axi_clk to clk)
