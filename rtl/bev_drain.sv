@@ -35,7 +35,11 @@ module bev_drain (
   logic        push;
   logic        push_last;
   logic        pop;
+  logic        sum_last;
+  logic        half_clk;
   logic        sum_clk;
+  logic [127:0] half_next;
+  logic [127:0] half_sums;              // banks 0 to 3, then banks 4 to 7
   logic [63:0] sum_next;
 
   // ROW SEQUENCER
@@ -88,6 +92,7 @@ module bev_drain (
       accumulate_last <= 1'b0;
       push <= 1'b0;
       push_last <= 1'b0;
+      sum_last <= 1'b0;
       drain_done <= 1'b0;
       drain_busy <= 1'b0;
     end else begin
@@ -96,25 +101,49 @@ module bev_drain (
       accumulate_last <= capture & (&clear_row);
       push <= accumulate;
       push_last <= accumulate_last;
-      drain_done <= push_last;
-      drain_busy <= (drain_busy | drain_start) & ~push_last;
+      sum_last <= push_last;
+      drain_done <= sum_last;
+      drain_busy <= (drain_busy | drain_start) & ~sum_last;
     end
   end
 
   // DRAIN SUM
   // The bank sums are final in the cycle after the last word is added, which
-  // is the cycle in which the last beat is pushed.
+  // is the cycle in which the last beat is pushed. The banks stretch along the
+  // whole SRAM row, so each half of the row is added first and the two halves
+  // a cycle later, which keeps the sum inside one clock period.
   always_comb begin
-    sum_next = 64'd0;
-    for (int b = 0; b < 8; b++) begin
-      for (int k = 0; k < 4; k++)
-        sum_next[16*k +: 16] = sum_next[16*k +: 16] + bank_sums[64*b + 16*k +: 16];
+    half_next = 128'd0;
+    for (int h = 0; h < 2; h++) begin
+      for (int b = 4 * h; b < 4 * h + 4; b++) begin
+        for (int k = 0; k < 4; k++)
+          half_next[64*h + 16*k +: 16] = half_next[64*h + 16*k +: 16] + bank_sums[64*b + 16*k +: 16];
+      end
     end
+  end
+
+  bev_clock_gate u_half_gate (
+    .clk        (clk),
+    .enable     (push_last | ~reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    if (!reset_n)
+      half_sums <= 128'd0;
+    else
+      half_sums <= half_next;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      sum_next[16*k +: 16] = half_sums[16*k +: 16] + half_sums[64 + 16*k +: 16];
   end
 
   bev_clock_gate u_sum_gate (
     .clk        (clk),
-    .enable     (push_last | ~reset_n),
+    .enable     (sum_last | ~reset_n),
     .test_enable(scan_en),
     .gated_clk  (sum_clk)
   );
