@@ -1753,6 +1753,37 @@ module bev_splat_tb;
   endtask
 
   // FORWARDING
+  // count lanes on the bank, the others on other banks with at most two a bank
+  function automatic index_t bank_limit_index(input int bank, input int count);
+    index_t index;
+    int lane_bank [LANES];
+    int used [8];
+    int other;
+    int swap;
+    int held;
+    for (int b = 0; b < 8; b++)
+      used[b] = 0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_bank[l] = bank;
+      if (l >= count) begin
+        do
+          other = random_range(0, 7);
+        while (other == bank || used[other] == 2);
+        used[other]++;
+        lane_bank[l] = other;
+      end
+    end
+    for (int l = LANES - 1; l > 0; l--) begin
+      swap = random_range(0, l);
+      held = lane_bank[l];
+      lane_bank[l] = lane_bank[swap];
+      lane_bank[swap] = held;
+    end
+    for (int l = 0; l < LANES; l++)
+      index[10*l +: 10] = {7'(random32()), 3'(lane_bank[l])};
+    return index;
+  endfunction
+
   task automatic test_forward();
     logic [6:0] row;
     logic [6:0] rows [4];
@@ -1824,6 +1855,16 @@ module bev_splat_tb;
       check_pass_registers();
     end
     drain_mode = 0;
+
+    note("each bank queue held full, by every lane and then by one or two lanes a beat");
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 100; i++)
+        stage(exact_beat(small_feature(), bank_limit_index(b, LANES), '1, random32(), 1'b0), 0);
+      for (int i = 0; i < 150; i++)
+        stage(exact_beat(small_feature(), bank_limit_index(b, chance(70) ? 2 : 1), '1, random32(), i == 149), 0);
+      run_pass(-2);
+      check_pass_registers();
+    end
   endtask
 
   // PASS BOUNDARIES
@@ -1953,6 +1994,40 @@ module bev_splat_tb;
     end
   endtask
 
+  // Each value holds the round bit and a single sticky bit below it, over a quotient of
+  // either parity. Channel k of the i-th cell of a bank takes case (i + k) mod cases, so
+  // every bank and channel meets every case.
+  task automatic stage_sticky_cells(input int s);
+    int cases;
+    int base_row;
+    int target [4];
+    int which;
+    int rest;
+    int low;
+    int high;
+    int quotient;
+    cases = 2 * (s - 1);
+    base_row = random_range(0, 127);
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < cases; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          which = (i + k) % cases;
+          rest = (1 << (s - 1)) + (1 << (which / 2));
+          high = (32767 - rest) >> s;
+          low = -((32768 + rest) >> s);
+          if (high > 126)
+            high = 126;
+          if (low < -128)
+            low = -128;
+          quotient = random_range(low, high);
+          if (quotient[0] != which[0])
+            quotient = quotient < high ? quotient + 1 : quotient - 1;
+          target[k] = quotient * (1 << s) + rest;
+        end
+        stage_cell_value({7'(base_row + i), 3'(b)}, target);
+      end
+  endtask
+
   task automatic test_drain();
     int modes [4] = '{0, 1, 3, 1};
     int percents [4] = '{100, 50, 50, 10};
@@ -2021,6 +2096,14 @@ module bev_splat_tb;
       check_pass_registers();
     end
     drain_mode = 0;
+
+    note("round bit with one sticky bit at every position, in every bank and channel");
+    for (int s = 2; s < 16; s++) begin
+      stage_sticky_cells(s);
+      close_stage();
+      run_pass(s);
+      check_pass_registers();
+    end
   endtask
 
   // CHECKSUM AND ERROR INJECTION
@@ -2517,6 +2600,23 @@ module bev_splat_tb;
       if (entry >= last_drain + event_delay[parity] && data[1] !== 1'b1)
         fail($sformatf("pass-done event lost although it reached IRQ_STATUS before the reset (offset %0d)", offset));
       csr_expect(ADDR_PASS_COUNT, 32'h0);
+    end
+
+    note("a reset in each cycle across the end of a drain, each followed by a checked pass");
+    for (int offset = -12; offset <= event_delay[0] + 10 || offset <= event_delay[1] + 10; offset++) begin
+      wait_pass_done();
+      clear_interrupts();
+      wait_edges(8);
+      placed_pass((offset + 100) % 2, last_drain);
+      entry = last_drain + offset;
+      wait_until_edge(entry - 2);
+      core_reset_pulse(4);
+      wait_core_ready();
+      for (int i = 0; i < 60; i++)
+        stage(random_beat(0, chance(70) ? 0 : 1, i == 59), 0);
+      run_pass(-2);
+      check_pass_registers();
+      check_camera_registers();
     end
 
     note("an injection request in each cycle around a core reset");
