@@ -74,6 +74,21 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set taps_per_row [expr {int(ceil($core_width / (2.0 * $tap_distance))) + 2}]
   set tap_estimate [expr {$rows * $taps_per_row}]
 }
+
+# FROZEN OUTLINE
+# From RTL freeze on, the rows and sites come from the committed outline, so
+# a netlist change can no longer move the die.
+set outline_file [file dirname [info script]]/outline.tcl
+if {[file exists $outline_file]} {
+  source $outline_file
+  set rows $frozen_rows
+  set sites $frozen_sites
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $site_width}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set side_margin [expr {$margin_step * floor((2 * $die_height - $core_width) / 2.0 / $margin_step)}]
+  puts "FLOORPLAN outline frozen at $rows rows and $sites sites"
+}
 set die_width [expr {$core_width + 2 * $side_margin}]
 
 puts [format "FLOORPLAN cells %.1f um2 (%d flops as scan flops), macros %.1f um2, taps about %d (%.1f um2)" \
