@@ -119,3 +119,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,112
      - 07-signoff-pass
+   * - 11
+     - two-step drain sum, more bench tests
+     - SIGNOFF PASS
+     - +41.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 10,114
+     - 08-drain-sum-and-freeze

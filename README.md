@@ -11,17 +11,71 @@ drained sums. The block is one flat ASAP7 macro with eight
 
 ![Layout](runs/images/layout.png)
 
-**Status: not signed off.** The last whole sign-off run gave SIGNOFF FAIL
-with the items listed in `signoff/pending`. The figures below come from that
-run, on commit COMMIT_ID, unless the table says otherwise.
+**Status: SIGNOFF PASS.** `make signoff` on commit 5499e51 rebuilt the block
+from the sources to GDS and ran the project's own checks, which passed, and
+the sign-off command, which passed every check but `record`, because the RTL
+change before it had moved the wire length by 2.8% from the recorded figures.
+The run with `--record` on the same layout gave
+`SIGNOFF PASS bev_splat: 28 passed`. The figures below come from those two
+runs (`runs/08-drain-sum-and-freeze.rst`). SRAM timing, power and drop rest on the
+kit's typical-only SRAM view and an assumed 4 mW per SRAM, so those figures
+are estimates.
 
 ## Targets and results
 
-RESULTS_TABLE
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 941.18 ps (1.0625 GHz) | setup slack +41.2 ps | sign-off `slack` |
+| hold at FF (and SS) | no negative slack | +5.5 ps | sign-off `slack` |
+| setup and hold uncertainty | 28 ps and 8 ps | in the SDC, plus 10 ps between `clk` and `axi_clk` | sign-off `sdc` |
+| port budgets | 400 ps contributions, 450 ps drain, 850 ps AXI4-Lite and `irq` | met | sign-off `sdc`, `slack` |
+| SLVT share | at most 28% of cells | 3.0% | own check `check_slvt.py` |
+| static drop per rail | at most 3% | VDD 2.20%, VSS 2.05% (estimate) | sign-off `ir` |
+| global-route overflow, pin order unchanged | 0 | 0, 545 pins in the recorded order | own check `check_overflow_pins.py` |
+| sustained throughput, bit-exact | at least 0.55 per lane per cycle | 0.764, every drain bit-exact | testbench workload run, sign-off `goals` |
+| lanes | 6 to 8 | 6 (nearest the planned cell count) | `doc/plan.rst`, Lane count |
+| starting utilization | 46% | 46.1% | own check `check_floorplan.py` |
+| outline | 2:1, long edge south | die 231.01 x 115.56 um (26,696 um2), core 221.51 x 113.40 um, frozen in `flow/outline.tcl` | floorplan stage |
+| size | about 50,000 cells | 52,719 from synthesis, 64,059 placed | sign-off `size`, `placement` |
+| signal layers | M1 to M7, M8 and M9 for power | met | sign-off `routing` |
+| coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
+| mutants | 85% of all, 70% of control | 97%, 90% | sign-off `mutants` |
+| power on the workload | | 62.3 mW, 33.1 mW of it in the SRAMs (estimate) | sign-off `power` |
 
 ## What is closed and what is open
 
-OPEN_LIST
+Closed: the RTL is frozen at commit 9d6918b, with the outline above, and the whole sign-off
+passes. The RTL changes after freeze need a reason from a report, a review or
+a failing test.
+
+Open or not checked:
+
+* The locked limits give `cells = 100000`, while the requirements plan about
+  50,000 cells. The design is judged against the locked figure (52,719 of at
+  most 150,000), and the difference is left to the owner of the limits.
+* The outline is frozen in `doc/plan.rst` but is not yet in the locked limits.
+* Three mutants survive although the bars pass. The testbench could not
+  catch them within the specification, as the list below says.
+* The axi_clk tree lands 22.8 ps after the clk tree at SS, inside the 25 ps
+  allowed but with little margin.
+* About 6,000 hold buffers stand in the block, most of them on scan links between
+  differently gated clock branches.
+* The ECO stage (`flow/eco.tcl`) ran only on a clean layout, where it changed
+  nothing.
+* The kit has no antenna rules and no LVS deck. LVS traced metal and vias to
+  the cells' pins without extracting devices, and DRC ran on 58 of 288
+  windows of 10 um.
+* Glitch power is not counted, since the workload runs without cell delays.
+* The scan shift simulation checks the chains only. No ATPG was run.
+
+Mutants that survived a sign-off run, and what was done:
+
+| Mutant | What was done |
+|---|---|
+| reset of the drain's `accumulate_last` lost (`rtl/bev_drain.sv`) | Still survives. The register is cleared by its own input from the second reset edge on, so any reset of the specified minimum length (4 cycles) hides the loss. A 1-cycle reset in a private bench caught it (an extra compare in PASS_COUNT), but that is shorter than the specification allows. |
+| one sticky bit of the drain rounding stuck at 0 (`rtl/bev_bank_scale.sv`) | Caught since the drain run covers every sticky bit of every shift in every bank and channel. |
+| a queue's room count after a first write stuck (`rtl/bev_bank_queue.sv`) | Still survives. The mutant lets a queue use its eighth entry, which the design holds, so nothing is lost. Only the cycle at which `up_ready` rises moves, and the specification fixes no such cycle. |
+| a bank pipeline's clock-gate enable stuck at 1 (`rtl/bev_bank.sv`) | Still survives, as a power-only change. Every register behind that gate is read only under a valid bit on an ungated clock, or in the cycle after the drain opens the gate itself. |
 
 ## Repository
 
