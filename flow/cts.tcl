@@ -145,7 +145,7 @@ read_constraints
 # AXI TREE TO THE CORE TREE
 # Paths between the domains are timed in one core period, so the earlier tree gets delay
 # buffers at its root until both mean insertions lie within the balance step. The mean is
-# taken as sign-off takes it, by the helper that the SDC sources.
+# taken as sign-off takes it, by the procedures that the SDC sources.
 set balance_step 10.0
 set delay_cell BUFx4_ASAP7_75t_L
 for {set round 0} {$round < 12} {incr round} {

@@ -1569,7 +1569,7 @@ module bev_splat_tb;
     wait_edges(SETTLE);
   endtask
 
-  // TEST HELPERS
+  // COMMON TEST TASKS
   int event_delay [2];                     // edges from the last drain beat to the IRQ_STATUS update, by parity
   bit event_delay_known [2];
   int write_latency = -1;                  // edges from presenting AW and W together to the write taking effect
