@@ -4,7 +4,7 @@ from pathlib import Path
 
 from bev_model import CHANNELS, Beat, BevSplat, pack_beat, pack_channels, pack_row
 
-LANES = 6
+LANES = 8
 FULL_MASK = (1 << LANES) - 1
 BEAT_BITS = 192
 SEED = 20

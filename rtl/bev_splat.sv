@@ -1,6 +1,6 @@
 // Bird's-eye-view splat unit: scatters weighted camera features into a 32x32 tile.
 module bev_splat #(
-  parameter int LANES = 6
+  parameter int LANES = 8
 ) (
   // CONTRIBUTIONS
   input  logic                  up_valid,

@@ -2,7 +2,7 @@
 
 package bev_splat_ref;
 
-  localparam int LANES = 6;
+  localparam int LANES = 8;
   localparam int CELLS = 1024;
   localparam int ROWS = 128;
 

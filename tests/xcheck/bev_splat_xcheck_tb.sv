@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module bev_splat_xcheck_tb;
 
-  localparam int LANES = 6;
+  localparam int LANES = 8;
   localparam real CORE_PERIOD = 0.94118;
 
   logic                  clk = 1'b0;
