@@ -1,4 +1,4 @@
 # OUTLINE AT RTL FREEZE
-# Core 221.508 x 113.400 um, die 231.012 x 115.560 um, 46.1% starting utilization.
-set frozen_rows 420
-set frozen_sites 4102
+# Core 231.930 x 115.560 um, die 235.386 x 117.720 um, 46.0% starting utilization.
+set frozen_rows 428
+set frozen_sites 4295
