@@ -42,6 +42,23 @@ proc root_port {net} {
   return ""
 }
 
+# The clock gate that a clock pin is traced back to, or the port for an
+# ungated register.
+proc clock_branch {net} {
+  for {set depth 0} {$net != "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+    set net [driver_input $net]
+  }
+  return ""
+}
+
 # SCAN FLOPS
 set flops {}
 foreach inst [$block getInsts] {
@@ -56,25 +73,66 @@ foreach inst [$block getInsts] {
   set synchronizer [expr {$data_port == "rst_n" || $data_port == "axi_rst_n"}]
   set location [$inst getLocation]
   lappend flops [list $inst $clock $synchronizer \
-    [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] \
+    [clock_branch [[$inst findITerm CLK] getNet]]]
 }
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
   utl::error FLW 51 "Only $flop_count scan flops."
 }
 
-# ORDER BY LOCATION
-# One path runs up and down columns across the core, and the chains cut it
-# into equal pieces. Inside each piece the clk flops come first and the
-# axi_clk flops last, so a chain changes clock at most once.
-set keyed {}
-foreach flop $flops {
-  lassign $flop inst clock synchronizer x y
-  set column [expr {int($x / $column_width)}]
+# ORDER BY CLOCK BRANCH
+# A link between registers of two clock-gate branches sees the skew between
+# the branches at FF and takes hold buffers, so the path visits one branch at
+# a time. Branches follow each other in the order of their centres along a
+# path that runs up and down columns across the core. Each branch is walked
+# along the same path, from whichever end lies nearer the last branch's end.
+# The chains cut the whole path into equal pieces, and inside each piece the
+# clk flops come first and the axi_clk flops last, so a chain changes clock at
+# most once.
+proc path_key {x y} {
+  set column [expr {int($x / $::column_width)}]
   set height [expr {$column % 2 ? 1.0e5 - $y : $y}]
-  lappend keyed [list [expr {$column * 1.0e6 + $height}] $flop]
+  expr {$column * 1.0e6 + $height}
 }
-set path [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+
+set branch_flops [dict create]
+foreach flop $flops {
+  dict lappend branch_flops [lindex $flop 5] $flop
+}
+set keyed_branches {}
+dict for {branch members} $branch_flops {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $members {
+    set sum_x [expr {$sum_x + [lindex $flop 3]}]
+    set sum_y [expr {$sum_y + [lindex $flop 4]}]
+  }
+  set count [llength $members]
+  lappend keyed_branches [list [path_key [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $branch]
+}
+
+set path {}
+set end_x 0.0
+set end_y 0.0
+foreach item [lsort -real -index 0 $keyed_branches] {
+  set keyed {}
+  foreach flop [dict get $branch_flops [lindex $item 1]] {
+    lappend keyed [list [path_key [lindex $flop 3] [lindex $flop 4]] $flop]
+  }
+  set walk [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+  set first [lindex $walk 0]
+  set last [lindex $walk end]
+  set to_first [expr {abs([lindex $first 3] - $end_x) + abs([lindex $first 4] - $end_y)}]
+  set to_last [expr {abs([lindex $last 3] - $end_x) + abs([lindex $last 4] - $end_y)}]
+  if {$to_last < $to_first} {
+    set walk [lreverse $walk]
+  }
+  lappend path {*}$walk
+  set end_x [lindex $path end 3]
+  set end_y [lindex $path end 4]
+}
+puts "SCAN [llength $keyed_branches] clock branches"
 
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
