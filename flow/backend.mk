@@ -89,6 +89,17 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/stamps/picture_final.sha256
 	  $(OPENROAD) -exit -no_splash -log $(LAYOUT_DIR)/logs/picture_final.log flow/picture.tcl > /dev/null
 	@test -s $@
 
+# CONGESTION PICTURE
+# Usage is counted from the guides, and capacity is scaled to the resource of the router's
+# final congestion table in the stage's log.
+$(LAYOUT_DIR)/10_groute.guide: $(LAYOUT_DIR)/10_groute.odb
+	@test -s $@
+
+$(LAYOUT_DIR)/10_groute_congestion.png: $(LAYOUT_DIR)/10_groute.def $(LAYOUT_DIR)/10_groute.guide flow/pictures.py
+	$(PYTHON) flow/pictures.py congestion --def $(LAYOUT_DIR)/10_groute.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(MACRO_LEF) \
+	  --guide $(LAYOUT_DIR)/10_groute.guide --log $(LAYOUT_DIR)/logs/groute.log --out $@
+
 # PROJECT CHECKS
 # Each exits non-zero on a miss and on an input that it cannot read.
 check-overflow-pins: $(LAYOUT_DIR)/10_groute.def $(LAYOUT_DIR)/reports/10_overflow.txt
@@ -98,13 +109,19 @@ check-overflow-pins: $(LAYOUT_DIR)/10_groute.def $(LAYOUT_DIR)/reports/10_overfl
 check-slvt: $(LAYOUT_DIR)/final.def
 	$(PYTHON) scripts/check_slvt.py $(LAYOUT_DIR)/final.def
 
+report-hold-buffers: $(LAYOUT_DIR)/final.odb
+	@DESIGN=$(abspath $<) REPORT=$(abspath $(LAYOUT_DIR)/reports/hold_buffers.txt) \
+	  $(PNR) -log $(LAYOUT_DIR)/logs/hold_buffers.log scripts/count_hold_buffers.tcl > /dev/null \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/hold_buffers.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/hold_buffers.txt
+
 report-clocks: $(LAYOUT_DIR)/final.odb
 	@$(backend_environment) DESIGN=$(abspath $(LAYOUT_DIR)/final.odb) REPORT_DIR=$(abspath $(LAYOUT_DIR)/reports) \
 	  $(PNR) -log $(LAYOUT_DIR)/logs/report_clocks.log scripts/report_clocks.tcl > /dev/null \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/report_clocks.log; exit 1; }
 	@sed -n '/^Clock insertion/,$$p' $(LAYOUT_DIR)/logs/report_clocks.log | grep -v "^wrote"
 
-backend-checks: check-overflow-pins check-slvt report-clocks
+backend-checks: check-overflow-pins check-slvt report-clocks report-hold-buffers
 
 # TARGETS
 cts: $(LAYOUT_DIR)/9_cts.odb
@@ -113,6 +130,9 @@ droute: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 picture: $(LAYOUT_DIR)/final.png
 eco: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.gds
-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png backend-checks
+# The unit and congestion pictures need the klayout and numpy modules, so they are made
+# here rather than with the placement.
+final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png \
+  $(LAYOUT_DIR)/8_detail_place_units.png $(LAYOUT_DIR)/10_groute_congestion.png backend-checks
 
-.PHONY: cts groute droute gds picture eco final backend-checks check-overflow-pins check-slvt report-clocks
+.PHONY: cts groute droute gds picture eco final backend-checks check-overflow-pins check-slvt report-clocks report-hold-buffers

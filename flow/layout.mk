@@ -51,7 +51,7 @@ $(eval $(call layout_stage,scan_swap,2_scan_swap,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,pins,3_pins,$(LAYOUT_DIR)/2_scan_swap.odb $(PIN_ORDER)))
 $(eval $(call layout_stage,macros,4_macros,$(LAYOUT_DIR)/3_pins.odb))
 $(eval $(call layout_stage,power,5_power,$(LAYOUT_DIR)/4_macros.odb))
-$(eval $(call layout_stage,global_place,6_global_place,$(LAYOUT_DIR)/5_power.odb $(FLOW_SDC) $(FUNC_SDC) flow/constraints.tcl))
+$(eval $(call layout_stage,global_place,6_global_place,$(LAYOUT_DIR)/5_power.odb $(FLOW_SDC) $(FUNC_SDC) flow/constraints.tcl flow/units.tcl))
 $(eval $(call layout_stage,scan_stitch,7_scan_stitch,$(LAYOUT_DIR)/6_global_place.odb $(FLOW_SDC) $(FUNC_SDC)))
 $(eval $(call layout_stage,detail_place,8_detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb $(FUNC_SDC) flow/constraints.tcl flow/checks.tcl))
 
@@ -67,6 +67,22 @@ $(LAYOUT_DIR)/8_detail_place.png: $(LAYOUT_DIR)/8_detail_place.odb flow/picture.
 	  PICTURE_DEF=$(LAYOUT_DIR)/8_detail_place.def PICTURE=$@ \
 	  $(OPENROAD) -exit -no_splash -log $(LAYOUT_DIR)/logs/picture.log flow/picture.tcl
 	@test -s $@
+
+# UNIT PICTURE
+# The unit map is taken from the placed database, whose instance names the DEF shares.
+picture_lefs := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEF)
+
+$(LAYOUT_DIR)/8_detail_place_units.txt: $(LAYOUT_DIR)/8_detail_place.odb flow/units.tcl flow/write_units.tcl
+	$(if $(PNR),,$(error PNR is not set: include tools/tools.mk))
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@UNITS_DB=$< UNITS_FILE=$@ $(PNR) -log $(LAYOUT_DIR)/logs/units.log flow/write_units.tcl > /dev/null \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/units.log; exit 1; }
+	@grep -h "^unit " $(LAYOUT_DIR)/logs/units.log
+
+$(LAYOUT_DIR)/8_detail_place_units.png: $(PLACED_DEF) $(LAYOUT_DIR)/8_detail_place_units.txt flow/pictures.py
+	$(PYTHON) flow/pictures.py units --def $(PLACED_DEF) $(addprefix --lef ,$(picture_lefs)) \
+	  --units $(LAYOUT_DIR)/8_detail_place_units.txt --out $@
 
 # FLOORPLAN AND SCAN CHECK
 floorplan-check: $(LAYOUT_DIR)/8_detail_place.odb
