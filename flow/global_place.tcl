@@ -5,9 +5,14 @@ set constraints $::env(FLOW_SDC)
 set open_scan_inputs 1
 source [file dirname [info script]]/constraints.tcl
 
-# A site of padding on each side of every cell spreads the crossbar at the
-# centre, where global routing overflowed by one to three tracks without it.
-set_placement_padding -global -left 1 -right 1
+# CROSSBAR PADDING
+# The global-route hotspot lies over the scatter and its queues at the centre, where the
+# lane buses meet the bank arbiters. A site of padding on each side of their cells alone
+# gives that logic room, and the rest of the block packs as the placer chooses.
+source [file dirname [info script]]/units.tcl
+set scatter_cells [unit_instances scatter]
+puts "padding [llength $scatter_cells] scatter and queue cells by one site"
+set_placement_padding -instances [get_cells $scatter_cells] -left 1 -right 1
 global_placement -timing_driven -routability_driven -density 0.6
 
 write_db $layout/6_global_place.odb
