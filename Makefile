@@ -113,19 +113,50 @@ signoff-early: $(EARLY_INPUT) views
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff/early
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the pin order, for
-# the integrator. Each Liberty view is written in a session of its own.
-HANDOFF_DIR = build/layout/views
+# GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC and the pin
+# order, for the integrator. Each Liberty view is written in a session of its
+# own from the sign-off extraction of its corner, so the sign-off command must
+# have run on the layout that is there. handoff-views writes the views of that
+# layout and SRAM view as they stand, into HANDOFF_DIR.
+HANDOFF_DIR ?= build/layout/views
+HANDOFF_LOGS ?= $(LAYOUT_DIR)/logs
+HANDOFF_SPEF_SS ?= build/signoff/bev_splat/parasitics/SS.spef
+HANDOFF_SPEF_FF ?= build/signoff/bev_splat/parasitics/FF.spef
+
+.PHONY: handoff-views view-hold-compare
 
 handoff: final views
+	$(MAKE) handoff-views
+
+handoff-views:
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	for corner in ss ff; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath build/layout) LAYOUT_THREADS=4 \
+	  case $$corner in ss) spef=$(abspath $(HANDOFF_SPEF_SS));; ff) spef=$(abspath $(HANDOFF_SPEF_FF));; esac; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_THREADS=4 \
 	  FUNC_SDC=$(abspath $(FUNC_SDC)) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CORNER=$$corner \
-	  $(PNR) -log build/layout/logs/views_$$corner.log flow/views.tcl > /dev/null \
-	  || { tail -n 20 build/layout/logs/views_$$corner.log; exit 1; }; \
+	  VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SPEF=$$spef \
+	  $(PNR) -log $(HANDOFF_LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
+	  || { tail -n 20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	cp flow/pin_order.txt $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# HOLD AT THE PORTS
+# The FF view is timed in a one-cell wrapper under the functional SDC, and its
+# worst hold slack for each group of ports is set beside sign-off's FF figure.
+# It fails only on an input that it cannot find or read.
+VIEW_HOLD_LIB ?= $(HANDOFF_DIR)/bev_splat_ff.lib
+VIEW_HOLD_SIGNOFF ?= build/signoff/bev_splat/timing/func/FF
+VIEW_HOLD_REPORT ?= $(HANDOFF_LOGS)/view_hold_ff.txt
+
+view-hold-compare:
+	@mkdir -p $(dir $(VIEW_HOLD_REPORT))
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CORNER=ff \
+	  VIEW_LIB=$(abspath $(VIEW_HOLD_LIB)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	  SIGNOFF_TIMING=$(abspath $(VIEW_HOLD_SIGNOFF)) VIEW_HOLD_REPORT=$(abspath $(VIEW_HOLD_REPORT)) \
+	  $(PNR) -log $(basename $(VIEW_HOLD_REPORT)).log scripts/view_hold_compare.tcl > /dev/null \
+	  || { tail -n 20 $(basename $(VIEW_HOLD_REPORT)).log; exit 1; }
+	@cat $(VIEW_HOLD_REPORT)
 
 # FULL SIGN-OFF
 # Everything from the sources to GDS, the project's own checks of what the
