@@ -22,10 +22,12 @@ puts "router markers left: $markers"
 
 # AXI TREE TRIM ON EXTRACTED WIRES
 # The clock tree stage balances the two trees on estimated wires, and the routed clk tree
-# comes out about 15 ps earlier at SS than that estimate, while the short axi_clk tree
-# hardly moves. The extracted insertions are compared here, and balance buffers are taken
-# out of the later port's chain where that brings both corners nearer the middle. A buffer
-# is assumed to take its own delay with it, as read on the extracted wires.
+# comes out 15 to 20 ps earlier at SS than that estimate, while the short axi_clk tree
+# hardly moves. The extracted insertions are compared here, and the balance chain of the
+# earlier port is trimmed: buffers are taken out of it and the rest are resized, where that
+# brings both corners nearer zero. Whole buffers alone move it in steps of about 24 ps at
+# SS and 14 ps at FF, too coarse for the 10 ps allowed at both corners. Each size is timed
+# on the extracted wires, and a buffer taken out is assumed to take its own delay with it.
 proc insertion_offsets {} {
   list [expr {[mean_clock_arrival axi_clk ss] - [mean_clock_arrival clk ss]}] \
     [expr {[mean_clock_arrival axi_clk ff] - [mean_clock_arrival clk ff]}]
@@ -50,48 +52,78 @@ proc worst_offset {offsets} {
 extract_routed $layout/11_trim.spef
 set offsets [insertion_offsets]
 puts [format "trim: axi_clk against clk %+.1f ps at SS, %+.1f ps at FF" {*}$offsets]
-set best [list $offsets {}]
+set trim_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set best [list $offsets "" "" {}]
 foreach port {axi_clk clk} sign {1 -1} {
   set chain [lsort -dictionary [lmap inst [$block getInsts] {
     if {![string match ${port}_balance_* [$inst getName]]} continue
     $inst getName
   }]]
-  set predicted $offsets
-  set removed {}
-  foreach name [lreverse $chain] {
-    set predicted [list [expr {[lindex $predicted 0] - $sign * [buffer_delay $name ss]}] \
-      [expr {[lindex $predicted 1] - $sign * [buffer_delay $name ff]}]]
-    lappend removed $name
-    if {[worst_offset $predicted] < [worst_offset [lindex $best 0]]} {
-      set best [list $predicted $removed]
+  if {![llength $chain]} continue
+  set masters [lmap name $chain { get_property [get_cells $name] ref_name }]
+  foreach size $trim_sizes {
+    foreach name $chain { replace_cell [get_cells $name] $size }
+    set predicted [insertion_offsets]
+    set removed {}
+    for {set count 0} {$count <= [llength $chain]} {incr count} {
+      if {$count > 0} {
+        set name [lindex $chain end-[expr {$count - 1}]]
+        set predicted [list [expr {[lindex $predicted 0] - $sign * [buffer_delay $name ss]}] \
+          [expr {[lindex $predicted 1] - $sign * [buffer_delay $name ff]}]]
+        lappend removed $name
+      }
+      if {[worst_offset $predicted] < [worst_offset [lindex $best 0]] - 0.5} {
+        set best [list $predicted $port $size $removed]
+      }
     }
   }
+  foreach name $chain master $masters { replace_cell [get_cells $name] $master }
 }
+lassign $best expected trim_port trim_size removed
 
-set removed [lindex $best 1]
-if {[llength $removed]} {
+if {$trim_port ne ""} {
   global_route -start_incremental
-}
-foreach name $removed {
-  set inst [$block findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
+  set touched {}
+  foreach name [lsort -dictionary [lmap inst [$block getInsts] {
+    if {![string match ${trim_port}_balance_* [$inst getName]]} continue
+    $inst getName
+  }]] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$name ni $removed} {
+      replace_cell [get_cells $name] $trim_size
+      lappend touched [$input getName] [$output getName]
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend touched [$input getName]
   }
-  foreach bterm [$output getBTerms] {
-    $bterm disconnect
-    $bterm connect $input
+
+  # Only the resized buffers may move while the row is legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[string match ${trim_port}_balance_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
-}
-puts [format "trim: %d balance buffers removed (%s), expected %+.1f ps at SS, %+.1f ps at FF" \
-  [llength $removed] [join $removed " "] {*}[lindex $best 0]]
-if {[llength $removed]} {
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   global_route -end_incremental
   set_thread_count $::env(ROUTE_THREADS)
   set blockages [block_pin_tracks]
@@ -103,6 +135,9 @@ if {[llength $removed]} {
   close $handle
   puts "router markers left after the trim: $markers"
 }
+puts [format "trim: %s chain resized to %s, %d buffers removed (%s), expected %+.1f ps at SS, %+.1f ps at FF" \
+  [expr {$trim_port eq "" ? "no" : $trim_port}] [expr {$trim_size eq "" ? "none" : $trim_size}] \
+  [llength $removed] [join $removed " "] {*}$expected]
 
 # ANTENNAS
 set antenna_rules 0
