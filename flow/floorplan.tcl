@@ -23,6 +23,8 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # AREA AFTER THE SCAN SWAP
 set cell_area 0.0
 set macro_area 0.0
+set macro_count 0
+set macro_height 0.0
 set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -33,6 +35,8 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    incr macro_count
+    set macro_height [expr {max($macro_height, [$master getHeight] / double($dbu))}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -47,6 +51,7 @@ set utilization 0.46
 set margin 1.08
 set margin_step 0.108
 set tap_distance 25.0
+set macro_halo 1.0
 set tap [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set margin_dbu [expr {round($margin * $dbu)}]
@@ -71,8 +76,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
   }
   set side_margin [expr {$margin_step * floor((2 * $die_height - $core_width) / 2.0 / $margin_step)}]
-  set taps_per_row [expr {int(ceil($core_width / (2.0 * $tap_distance))) + 2}]
-  set tap_estimate [expr {$rows * $taps_per_row}]
+
+  # Taps and endcaps as the power stage places them. A full row has an endcap at each end
+  # and a tap every 50 um on average, since neighbouring rows are offset by 25 um. Each row
+  # beside the macro row, which is flush with the core's top, is cut by every macro and its
+  # halo into pieces too short for a tap, with an endcap at each end of each piece.
+  set macro_rows [expr {int(ceil(($macro_height + $macro_halo) / $row_height))}]
+  set tap_estimate [expr {round(($rows - $macro_rows) * (2 + $core_width / (2.0 * $tap_distance))
+    + $macro_rows * 2 * ($macro_count + 1))}]
 }
 
 # FROZEN OUTLINE
