@@ -16,7 +16,7 @@ PLACED_DEF ?= build/layout/placed.def
 PLACED_NETLIST ?= build/layout/placed.v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth views handoff sim xcheck equiv signoff-early signoff ci ci-signoff ci-model ci-scan FORCE
+.PHONY: all synth power-sources views handoff sim xcheck equiv signoff-early signoff ci ci-signoff ci-model ci-scan FORCE
 
 all: synth
 
@@ -59,6 +59,14 @@ $(SYNTH_NETLIST): build/synth.sha
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/scan.mk
+
+# SUPPLY BUMPS
+# The bump feed points for the drop check follow the die and its M9 straps,
+# which are frozen with the outline, so the file is generated once from the
+# final layout and committed.
+power-sources: $(LAYOUT_DIR)/final.def
+	python3 scripts/power_sources.py $< > signoff/bev_splat.power.toml.new
+	mv signoff/bev_splat.power.toml.new signoff/bev_splat.power.toml
 
 # VIEWS
 # The SRAM's power view without its internal power, since the limits count each
