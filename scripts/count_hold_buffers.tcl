@@ -139,7 +139,39 @@ foreach inst [$block getInsts] {
   set area($class) [expr {$area($class) + $cell_area}]
 }
 
+# SCAN LINKS
+# Every scan input is traced back through buffers to the register or latch
+# that drives it, to count the links inside one branch and across branches.
+set same_links 0
+set cross_links 0
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL" || [$si getNet] eq "NULL"} continue
+  set net [$si getNet]
+  set source NULL
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isSequential] || [string match DLL* [[$cell getMaster] getName]]} {
+      set source $cell
+      break
+    }
+    set net NULL
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+  }
+  if {$source eq "NULL"} continue
+  if {[register_branch $source] eq [register_branch $inst]} {
+    incr same_links
+  } else {
+    incr cross_links
+  }
+}
+
 set report [open $::env(REPORT) w]
+puts $report "scan links inside one branch $same_links, across branches $cross_links"
 puts $report [format "%-20s %8s %10s" class buffers area_um2]
 set total_area 0.0
 foreach class $classes {
