@@ -10,7 +10,9 @@ Hand-off views
 --------------
 
 Every view is built from the checkout and the installed tools by ``make
-handoff``, which writes them into ``build/layout/views``.
+handoff``, which writes them into ``build/layout/views``. The timing views are
+written from the sign-off extraction, so ``make signoff`` must have run on the
+layout first.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +24,11 @@ handoff``, which writes them into ``build/layout/views``.
    * - LEF
      - outline, pins on M5 and M7, routing obstructions and the M9 supply straps
    * - Liberty, SS and FF
-     - timing of every port against ``clk`` and ``axi_clk``, SS at 0.63 V and 100 C, FF for hold, each written in a session with that corner alone
+     - timing of every port against ``clk`` and ``axi_clk``, SS at 0.63 V and 100 C, FF for hold, each written in a session with that corner alone from the sign-off extraction of that corner
    * - netlist
      - the routed Verilog netlist with scan chains stitched
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block as sign-off extracted them, for SS and for FF (one set of RC rules on ASAP7, so the two are the same)
    * - SDC
      - the functional constraints without the driving cell, as the Liberty views were written (both modes as signed off are in ``constraints/``)
    * - pin order
@@ -35,13 +37,21 @@ handoff``, which writes them into ``build/layout/views``.
 The SRAM figures in every timing and power view rest on the kit's
 typical-only SRAM model and an estimated 4 mW per SRAM, so they are estimates.
 
+The timing model counts the port budgets from the clock edge at the block's
+pins, while sign-off counts them from the clock arrival at the port
+registers. Timed in a wrapper with the block's own constraints, the FF view
+read 9 to 14 ps more hold slack than sign-off at the inputs and 11 to 14 ps
+less at the outputs (``make view-hold-compare``). Hold at the ports should
+therefore be read from the FF view with about 15 ps of margin, or from flat
+timing with the netlist and SPEF.
+
 Pin order
 ---------
 
 Every port is on the south edge, on M5 and M7. West to east the groups are:
 
 #. contributions: ``up_valid``, ``up_ready``, ``up_feature``, ``up_weight``,
-   ``up_index``, ``up_mask``, ``up_camera``, ``up_last`` (152 pins at six lanes)
+   ``up_index``, ``up_mask``, ``up_camera``, ``up_last`` (190 pins at eight lanes)
 #. drain: ``dr_valid``, ``dr_ready``, ``dr_data``, ``dr_last`` (259 pins)
 #. AXI4-Lite and ``irq`` (113 pins)
 #. clocks, resets and test: ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,

@@ -2,7 +2,7 @@ Interface of bev_splat
 ======================
 
 This note gives everything that can be seen at the ports of ``bev_splat``, with
-``LANES`` at its value of 6. It is written so that a testbench can be built from
+``LANES`` at its value of 8. It is written so that a testbench can be built from
 it alone. Sizes that follow ``LANES`` are given as formulas.
 
 Ports
