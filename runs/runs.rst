@@ -129,3 +129,113 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,114
      - 08-drain-sum-and-freeze
+   * - 12
+     - 8 lanes, 57,390 cells, flow of run 11
+     - detailed route
+     - +22.9 (router's extraction)
+     - 0
+     - +5.7 (router's extraction)
+     - 0
+     - 0
+     - 10,950 (router)
+     - 09-eight-lanes
+   * - 13
+     - scan stitched one clock-gate branch at a time
+     - detailed route
+     - +23.1 (router's extraction)
+     - 0
+     - +8.0 (router's extraction)
+     - 0
+     - 0
+     - 10,739 (router)
+     - 11-hold-buffers
+   * - 14
+     - axi_clk balance trimmed on extracted routes, run 12's routes
+     - detailed route
+     - +22.9 (router's extraction)
+     - 0
+     - +5.7 (router's extraction)
+     - 0
+     - 0
+     - not recorded
+     - 12-clock-trim
+   * - 15
+     - padding on the scatter cells only
+     - global route
+     - +23.8 (global route)
+     - 0
+     - +5.6 (global route)
+     - 0
+     -
+     - not recorded
+     - 10-crossbar-relief
+   * - 16
+     - two sites of padding on the scatter cells
+     - global route
+     - +26.1 (global route)
+     - 0
+     - +8.5 (global route)
+     - 0
+     -
+     - not recorded
+     - 10-crossbar-relief
+   * - 17
+     - region for the drain FIFO at the dr\_ pins
+     - global route
+     - +23.0 (global route)
+     - 0
+     - +7.7 (global route)
+     - 0
+     -
+     - not recorded
+     - 13-unit-placement
+   * - 18
+     - whole flow at 8 lanes, old outline
+     - sign-off, IR not run (stale bumps)
+     - +37.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - not recorded
+     - 12-clock-trim
+   * - 19
+     - balance chain resized as well, run 18's routes
+     - detailed route
+     - +26.1 (router's extraction)
+     - 0
+     - +5.2 (router's extraction)
+     - 0
+     - 0
+     - not recorded
+     - 12-clock-trim
+   * - 20
+     - outline with the macro row's endcaps counted
+     - global route
+     - +17.2 (global route)
+     - 0
+     - +7.6 (global route)
+     - 0
+     -
+     - not recorded
+     - 10-crossbar-relief
+   * - 21
+     - crossbar held to 50% density
+     - global route
+     - +40.4 (global route)
+     - 0
+     - +8.2 (global route)
+     - 0
+     -
+     - not recorded
+     - 10-crossbar-relief
+   * - 22
+     - whole flow from the committed scripts, 8 lanes
+     - SIGNOFF PASS
+     - +41.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,740
+     - 15-eight-lane-signoff
