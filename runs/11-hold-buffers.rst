@@ -66,8 +66,13 @@ cells that placement and routing must handle.
 
 The functional hold buffers doubled (636 to 1,228). Run 22 has a new outline
 and a partial blockage in placement as well, so the count is not a clean
-comparison, but run 13 on the old placement also rose to 1,340. We did not
-trace the cause. The SRAM inputs keep about 80 buffers per macro for the
+comparison, but run 13 on the old placement also rose to 1,340. By the
+register that each delays, the rise is at the beat slot's lane registers
+(143 to 412), whose data come from the input buffer on another branch, and in
+the bank pipelines (119 to 342); the input buffer's own registers fell (280
+to 207). These are paths between differently gated branches, so the skew
+between those branches grew with the new scan order, although the clock tree
+stage sees the same placement. We did not trace why. The SRAM inputs keep about 80 buffers per macro for the
 50 ps of hold that the macro asks at every corner. Run 12's power comes from
 the sign-off command's power check alone on that layout; both figures rest on
 the typical-only SRAM view and are estimates.

@@ -66,7 +66,9 @@ Open or not checked:
   checksum to 20,000 random cycles rather than a proof. The equivalence run
   of CI proves the placed netlist against the RTL.
 * The hold buffers on functional paths doubled with the new scan order and
-  placement (636 to 1,228), and the cause was not traced.
+  placement (636 to 1,228), mostly at the beat slot's lane registers and in
+  the bank pipelines, on paths between differently gated branches. The cause
+  was not traced (`runs/11-hold-buffers.rst`).
 * The ECO stage (`flow/eco.tcl`) ran only on a clean layout, where it changed
   nothing. The clock trim after detailed routing uses the same incremental
   routing and ran on every layout since run 14.
