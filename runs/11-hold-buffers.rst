@@ -70,9 +70,10 @@ comparison, but run 13 on the old placement also rose to 1,340. By the
 register that each delays, the rise is at the beat slot's lane registers
 (143 to 412), whose data come from the input buffer on another branch, and in
 the bank pipelines (119 to 342); the input buffer's own registers fell (280
-to 207). These are paths between differently gated branches, so the skew
-between those branches grew with the new scan order, although the clock tree
-stage sees the same placement. We did not trace why. The SRAM inputs keep about 80 buffers per macro for the
+to 207). These are paths between differently gated branches. The clock tree
+stage of run 13 gave 33.4 ps of clk skew at SS and 26.3 ps at FF, against
+29.6 and 19.6 ps in run 12 from the same global placement, so the tree came
+out differently once the scan nets had changed. We did not trace why. The SRAM inputs keep about 80 buffers per macro for the
 50 ps of hold that the macro asks at every corner. Run 12's power comes from
 the sign-off command's power check alone on that layout; both figures rest on
 the typical-only SRAM view and are estimates.
