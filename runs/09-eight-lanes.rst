@@ -5,8 +5,11 @@ Eight lanes on the six-lane flow
 Lane count). Synthesis gave 57,390 cells, 14,012 of them registers, and the
 floorplan stage sized a new outline from that netlist for 46% starting
 utilization: 428 rows and 4,295 sites, core 231.930 x 115.560 um, die
-235.386 x 117.720 um (27,710 um2). The outline is frozen in
-``flow/outline.tcl``.
+235.386 x 117.720 um (27,710 um2). Runs 12 to 19 use that outline. The
+floorplan check read 46.14% on it, since the stage had not counted the
+endcaps that the macro row adds, and from run 20 on the outline is 428 rows
+by 4,309 sites (die 235.278 x 117.720 um, 27,697 um2, 45.99% in the check),
+frozen in ``flow/outline.tcl``.
 
 This run (12, ``build/base8`` on commit 70de5cf with the scripts of run 11)
 put the 8-lane netlist through the unchanged flow to a routed layout, to give
