@@ -104,3 +104,15 @@ From sign-off's timing tables (``scripts/worst_endpoints.py`` on
 * The five worst hold endpoints are scan links inside one clock-gate branch,
   at the 8 ps hold uncertainty plus the repair's small margin. Hold repair
   stops at that margin, so these are met by design rather than by accident.
+
+Clean checkout
+--------------
+
+``make signoff`` on a fresh clone of commit d9b6534, with an empty ``build/``,
+rebuilt synthesis and layout, wrote a final DEF identical byte for byte to that
+of run 22, and passed every own check and every check of the command, now
+including ``record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS bev_splat: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

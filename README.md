@@ -17,7 +17,10 @@ which passed, and the sign-off command, which passed every check but
 `record`, since the recorded figures were still those of the six-lane
 layout. The run with `--record` on the same layout gave
 `SIGNOFF PASS bev_splat: 28 passed`. The figures below come from those two runs
-(`runs/15-eight-lane-signoff.rst`, run 22). SRAM timing, power and drop rest
+(`runs/15-eight-lane-signoff.rst`, run 22). `make signoff` on a fresh clone
+of commit d9b6534, with an empty `build/`, then rebuilt the same final DEF
+byte for byte and gave `SIGNOFF PASS bev_splat: 29 passed`, `record`
+included. SRAM timing, power and drop rest
 on the kit's typical-only SRAM view and an assumed 4 mW per SRAM, so those
 figures are estimates.
 
