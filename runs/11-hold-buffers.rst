@@ -73,7 +73,9 @@ the bank pipelines (119 to 342); the input buffer's own registers fell (280
 to 207). These are paths between differently gated branches. The clock tree
 stage of run 13 gave 33.4 ps of clk skew at SS and 26.3 ps at FF, against
 29.6 and 19.6 ps in run 12 from the same global placement, so the tree came
-out differently once the scan nets had changed. We did not trace why. The SRAM inputs keep about 80 buffers per macro for the
+out differently once the scan nets had changed. Only 300 of the 14,012
+registers had moved in legalization, by at most 1.2 um, so the tree builder
+reacts strongly to small changes here. We did not trace it further. The SRAM inputs keep about 80 buffers per macro for the
 50 ps of hold that the macro asks at every corner. Run 12's power comes from
 the sign-off command's power check alone on that layout; both figures rest on
 the typical-only SRAM view and are estimates.
