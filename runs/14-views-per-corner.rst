@@ -30,6 +30,33 @@ sign-off's FF slack at the same ports:
    axi_*  output    41 |    41    228.5     43.7 axi_rresp[0]     |    41     54.9 axi_rresp[0]     |   -11.2
    irq    output     1 |     1    231.9     47.1 irq              |     1     58.3 irq              |   -11.2
 
+On the six-lane layout of run 11, before and after the change, the FF view
+read (hold slack in ps, budgets from sign-off's mean clock arrival):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - FF view from the flow's one extraction
+     - FF view from sign-off's FF SPEF
+     - sign-off, FF
+   * - ``up_*`` inputs
+     - 24.4
+     - 23.0
+     - 10.1
+   * - ``dr_*`` outputs
+     - 36.8
+     - 38.3
+     - 51.2
+   * - ``axi_*`` inputs
+     - 17.6
+     - 17.6
+     - 7.0
+   * - ``axi_*`` outputs
+     - 44.5
+     - 43.7
+     - 54.6
+
 A view has no registers, so its port budgets count from the clock edge at
 the block's pins; the ``origin`` column moves them to sign-off's mean clock
 arrival at the port registers (clk 188.6 ps, axi_clk 184.8 ps at FF). The
