@@ -64,3 +64,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_throughput"
 min = 0.55
+
+# OUTLINE
+# Frozen at RTL freeze for 46% starting utilization at eight lanes: die
+# 235.278 x 117.720 um, 2:1, long edge south.
+[[goal]]
+figure = "die_area_um2"
+max = 27700
