@@ -53,3 +53,16 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "reset pins change at any time and enter only two-flop synchronizers"
+
+# PLANTED FAULTS
+[[fault]]
+patch = "tests/faults/bank_forward_removed.patch"
+fails = "bench:run/test=forward"
+
+[[fault]]
+patch = "tests/faults/drain_sum_after_shift.patch"
+fails = "bench:run/test=checksum"
+
+[[fault]]
+patch = "tests/faults/product_ties_away.patch"
+fails = "bench:run/test=random"
