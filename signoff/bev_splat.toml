@@ -66,3 +66,10 @@ fails = "bench:run/test=checksum"
 [[fault]]
 patch = "tests/faults/product_ties_away.patch"
 fails = "bench:run/test=random"
+
+# The crossings check reads only the netlist of the DEF, so the DEF written
+# after the power grid stands in for the final one and no placement is run.
+[[fault]]
+patch = "tests/faults/reset_sync_one_flop.patch"
+build = "make layout-floorplan && cp build/layout/5_power.def build/layout/final.def"
+fails = "crossings:synchroniser/rst_n"
