@@ -73,3 +73,10 @@ fails = "bench:run/test=random"
 patch = "tests/faults/reset_sync_one_flop.patch"
 build = "make layout-floorplan && cp build/layout/5_power.def build/layout/final.def"
 fails = "crossings:synchroniser/rst_n"
+
+[[fault]]
+patch = "tests/faults/pin_order_swapped.patch"
+build = "make build/layout/8_detail_place.odb"
+command = "make floorplan-check"
+says = "FAIL pins out of order"
+release = true
