@@ -80,3 +80,10 @@ build = "make build/layout/8_detail_place.odb"
 command = "make floorplan-check"
 says = "FAIL pins out of order"
 release = true
+
+[[fault]]
+patch = "tests/faults/scan_link_skipped.patch"
+build = "make build/layout/8_detail_place.odb"
+command = "make scan-shift SCAN_NETLIST=build/layout/8_detail_place.v"
+says = "structure FAILED (no path from net scan_lockup_net"
+release = true
