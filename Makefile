@@ -123,21 +123,41 @@ signoff-early: $(EARLY_INPUT) views
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC and the pin
 # order, for the integrator. Each Liberty view is written in a session of its
-# own from the sign-off extraction of its corner, so the sign-off command must
-# have run on the layout that is there. handoff-views writes the views of that
-# layout and SRAM view as they stand, into HANDOFF_DIR.
+# own from the sign-off command's extraction of its corner.
 HANDOFF_DIR ?= build/layout/views
 HANDOFF_LOGS ?= $(LAYOUT_DIR)/logs
-HANDOFF_SPEF_SS ?= build/signoff/bev_splat/parasitics/SS.spef
-HANDOFF_SPEF_FF ?= build/signoff/bev_splat/parasitics/FF.spef
+EXTRACT_DIR ?= build/signoff/extract
+HANDOFF_SPEF_SS ?= $(EXTRACT_DIR)/parasitics/SS.spef
+HANDOFF_SPEF_FF ?= $(EXTRACT_DIR)/parasitics/FF.spef
+COMMITTED_VIEWS = bev_splat.lef bev_splat_ss.lib bev_splat_ff.lib
 
-.PHONY: handoff-views view-hold-compare
+.PHONY: extract handoff-views handoff-update view-hold-compare
 
 handoff: final views
+	$(MAKE) extract
 	$(MAKE) handoff-views
 
+# EXTRACTION
+# The extraction runs alone, into a folder of its own, ahead of the full
+# sign-off run. That run empties its folder first, and its rebuilt check needs
+# the views of this layout before it starts.
+$(eval $(call stage_inputs,extract,$(LAYOUT_DIR)/final.def $(SIGNOFF_CONFIG)))
+
+extract: $(EXTRACT_DIR)/parasitics/SS.spef
+
+$(EXTRACT_DIR)/parasitics/SS.spef: build/extract.sha $(MACRO_VIEW)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(EXTRACT_DIR)
+	@test -s $@
+
+$(EXTRACT_DIR)/parasitics/FF.spef: $(EXTRACT_DIR)/parasitics/SS.spef
+	@test -s $@
+
+# handoff-views writes the views of the layout and SPEF files as they stand,
+# into HANDOFF_DIR. The old views are removed first, so that a failed session
+# cannot leave the rebuilt check comparing those of an earlier layout.
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_DIR)/bev_splat*
 	for corner in ss ff; do \
 	  case $$corner in ss) spef=$(abspath $(HANDOFF_SPEF_SS));; ff) spef=$(abspath $(HANDOFF_SPEF_FF));; esac; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_THREADS=4 \
@@ -148,6 +168,14 @@ handoff-views:
 	done
 	cp flow/pin_order.txt $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
+
+# COMMITTED VIEWS
+# The LEF and Liberty in views/ are the ones the integrator receives. After a
+# new layout they are renewed here and committed, since the rebuilt check of
+# the sign-off run holds them to the views just built.
+handoff-update: handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+	git status --short views
 
 # HOLD AT THE PORTS
 # The FF view is timed in a one-cell wrapper under the functional SDC, and its
@@ -168,14 +196,16 @@ view-hold-compare:
 
 # FULL SIGN-OFF
 # Everything from the sources to GDS, the project's own checks of what the
-# sign-off command does not measure, then the command itself. Every step runs
-# even when an earlier one fails, and the target fails if any did.
+# sign-off command does not measure, the hand-off views, then the command
+# itself. Every step runs even when an earlier one fails, and the target fails
+# if any did.
 OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift
 
 signoff: views
 	@status=0; \
 	$(MAKE) final || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check: FAILED"; status=1; }; done; \
+	{ $(MAKE) extract && $(MAKE) handoff-views; } || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	exit $$status
 
