@@ -23,6 +23,17 @@ modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# HAND-OFF VIEWS
+# make handoff-views writes the built views before the run, and make
+# handoff-update copies them into views/.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/layout/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/layout/views/*.lib"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
