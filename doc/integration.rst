@@ -3,47 +3,66 @@ Integration notes for bev_splat
 
 ``bev_splat`` is delivered as one hard macro for the NPU, which carries two of
 them. Its ports and registers are specified in *Interface of bev_splat*. These
-notes give what the integrator needs around them: the views, the pin order,
-the clocks and resets, the port budgets and the supply.
+notes give what the integrator needs around them: the views, the placement of
+the two copies, the clocks and resets, the port budgets and the supply.
+
+The measured figures below (clock insertion, hold at the ports, supply drop)
+are those of run 22 (*Sign-off at eight lanes*). They are replaced by those of
+the release run when its views are committed.
 
 Hand-off views
 --------------
 
 Every view is built from the checkout and the installed tools by ``make
-handoff``, which writes them into ``build/layout/views``. The timing views are
-written from the sign-off extraction, so ``make signoff`` must have run on the
-layout first.
+handoff``, which writes them into ``build/layout/views``. It first runs the
+sign-off command's extraction alone on the final layout, and writes each
+timing view from the extraction of that corner. The LEF and both Liberty
+views are also committed in ``views/``, and every sign-off run checks that
+they equal the views built from its layout. ``make handoff-update`` renews
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
+     - Committed
    * - GDS
      - the full layout, standard cells and SRAMs merged
+     - no
    * - LEF
-     - outline, pins on M5 and M7, routing obstructions and the M9 supply straps
-   * - Liberty, SS and FF
-     - timing of every port against ``clk`` and ``axi_clk``, SS at 0.63 V and 100 C, FF for hold, each written in a session with that corner alone from the sign-off extraction of that corner
+     - outline, pins on M5 and M7, supply straps on M9 and obstructions over the whole outline (see Edges and keep-outs)
+     - yes
+   * - Liberty, SS
+     - timing of every port against ``clk`` and ``axi_clk`` at 0.63 V and 100 C, for setup
+     - yes
+   * - Liberty, FF
+     - the same at FF, for hold. Hold at the ports must be read from this view with 15 ps of margin (see below)
+     - yes
    * - netlist
      - the routed Verilog netlist with scan chains stitched
+     - no
    * - SPEF
      - parasitics of the routed block as sign-off extracted them, for SS and for FF (one set of RC rules on ASAP7, so the two are the same)
+     - no
    * - SDC
      - the functional constraints without the driving cell, as the Liberty views were written (both modes as signed off are in ``constraints/``)
+     - no
    * - pin order
      - the committed pin-order file that the pin script reads
+     - in ``flow/``
 
-The SRAM figures in every timing and power view rest on the kit's
-typical-only SRAM model and an estimated 4 mW per SRAM, so they are estimates.
+Each Liberty view is written in a session with its corner alone. The SRAM
+figures in every timing and power view rest on the kit's typical-only SRAM
+model and an estimated 4 mW per SRAM, so they are estimates.
 
 The timing model counts the port budgets from the clock edge at the block's
 pins, while sign-off counts them from the clock arrival at the port
 registers. Timed in a wrapper with the block's own constraints, the FF view
 read 9 to 14 ps more hold slack than sign-off at the inputs and 11 to 14 ps
 less at the outputs (``make view-hold-compare``). Hold at the ports should
-therefore be read from the FF view with about 15 ps of margin, or from flat
-timing with the netlist and SPEF.
+therefore be read from the FF view with 15 ps of margin, or from flat timing
+with the netlist and SPEF.
 
 Pin order
 ---------
@@ -60,6 +79,73 @@ Every port is on the south edge, on M5 and M7. West to east the groups are:
 This is the neighbours' port order. The pin-order file holds the exact order
 and positions, and a check in CI compares it with the placed design, so the
 order does not change between releases.
+
+Placement of the two copies
+---------------------------
+
+Both copies are placed in orientation N. Only N keeps the pins on the south
+edge in the neighbours' west-to-east order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Pin edge
+     - Order along the edge
+   * - N (R0)
+     - south
+     - as in the pin-order file
+   * - FN (MY)
+     - south
+     - reversed
+   * - FS (MX)
+     - north
+     - as in the pin-order file
+   * - S (R180)
+     - north
+     - reversed
+
+A mirrored copy (FN) would need the neighbours' port order reversed as well,
+or its buses would cross the neighbours' over the whole edge. Its supply
+straps and the bump feed points of the drop analysis would be mirrored about
+the block's centre line (x becomes 235.278 um minus x), so in each close pair
+of straps ``VSS`` would lie east of ``VDD`` rather than west.
+
+Its pins would also leave the NPU's tracks. The M5 pins stand 12 nm past a
+multiple of the 48 nm M5 pitch, and the M7 pins 16 nm past a multiple of the
+64 nm M7 pitch. An N copy can have every pin on track only where the NPU's M5
+track offset lies 4 nm below its M7 offset (modulo 16 nm), and an FN copy
+only where it lies 4 nm above. On one set of tracks, one copy then has every
+pin on track and the other only its M5 or only its M7 pins. With the NPU's M5
+and M7 tracks at the block's offsets (12 nm and 16 nm), an N copy is on track
+where its origin lies on a multiple of 192 nm in x. This follows from the
+pin positions in the LEF. No mirrored copy was placed or routed.
+
+Edges and keep-outs
+-------------------
+
+The LEF is an abstract with every occupied layer blocked, as written by
+``make handoff``. It assumes the following at the edges:
+
+* M1 to M9 and the threshold implant layers are obstructed over the whole
+  outline, 235.278 x 117.720 um, and no further. Nothing of the NPU can route
+  over the block, and the LEF asks for no halo around it. Inside the outline
+  the block's rows start 1.296 um from the west and east edges and 1.080 um
+  from the south and north edges, and end in endcaps. NPU cells placed
+  against the outline were not checked with the kit's DRC deck.
+* The 583 signal pins lie on the south edge, each 0.6 um long from the edge
+  inward, from x = 3.276 um to x = 231.996 um and 0.34 to 0.44 um apart. They
+  alternate between M5 (292 pins, 24 nm wide) and M7 (291 pins, 32 nm wide),
+  and each is centred on a track of its layer. Because the block is blocked
+  above them, they can be reached only from the south, on M5 and M7. The NPU
+  must leave a routing channel south of each copy for those 583 wires. Its
+  width was not analysed.
+* The supply pins are the M9 straps, 22 for ``VDD`` and 22 for ``VSS``, each
+  1.6 um wide and running from y = 1.071 um to y = 116.649 um. The straps of
+  one rail stand 10.8 um apart, the first ``VSS`` strap at x = 2.496 um and
+  the first ``VDD`` strap at x = 5.096 um. M9 is obstructed around them up to
+  the outline, so the straps are connected from above, through V9, and not by
+  NPU wires on M9.
 
 Clocks
 ------
@@ -90,9 +176,46 @@ the setup and hold uncertainty between the two clocks in both directions.
      - 18 ps
 
 Paths between the domains are timed in one core period without synchronizers.
-Inside the block the two trees are matched within 25 ps, so the integrator
-only has to hold the phase error at the pins. In scan shift both clock ports
-are driven at 100 MHz with ``scan_en`` at 1.
+Inside the block, sign-off measured the clock insertion from each clock pin to
+the port registers (the registers on port paths) as follows. The port skew is
+the largest distance of a port register's clock arrival from the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean insertion
+     - Port skew
+   * - ``clk``
+     - SS
+     - 669
+     - 313.8 ps
+     - 10.0 ps
+   * - ``clk``
+     - FF
+     - 669
+     - 188.6 ps
+     - 6.2 ps
+   * - ``axi_clk``
+     - SS
+     - 72
+     - 312.3 ps
+     - 1.5 ps
+   * - ``axi_clk``
+     - FF
+     - 72
+     - 184.8 ps
+     - 1.6 ps
+
+The mean insertion of ``axi_clk`` lies 1.5 ps below that of ``clk`` at SS and
+3.8 ps below at FF, so the integrator only has to hold the phase error at the
+pins. The port budgets below count from these mean insertions. The Liberty
+views carry them in their arcs, and the NPU's tree must allow for them at the
+block's clock pins.
+
+In scan shift both clock ports are driven at 100 MHz with ``scan_en`` at 1.
 
 Resets
 ------
@@ -156,12 +279,26 @@ Power supply
 ------------
 
 The block's supply is a mesh on M8 and M9, with M8 and M9 kept free of
-signals. The NPU connects its own grid to the block's M9 straps. The block was
-analysed with bumps on a 50 um pitch for each rail and a row of bumps over the
-SRAM row, each feeding the M9 straps under its pad at several points.
+signals. Its static drop was analysed on the sign-off workload (64.8 mW, each
+SRAM counted at 4 mW) with ideal supplies at bump feed points over the M9
+straps. ``make power-sources`` writes those points from the final layout
+(``scripts/power_sources.py``), and the sign-off ``ir`` check reads them:
 
-The static IR drop is held within 3% on each rail at this level. In the NPU
-the drops of the levels add, so the NPU's grid has to keep its own share
+* 18 bumps of 16 um, nine for each rail, with each rail's bumps 50 um apart
+* two rows, centred at y = 99.84 um over the SRAM row and at y = 49.84 um
+* nine columns 25 um apart, centred from x = 17.639 um to x = 217.639 um, with
+  the rails alternating along each row and between the rows (``VDD`` first
+  in the upper row)
+* each bump feeding every strap of its rail under its pad, at points 4 um
+  apart along the strap: 52 points on ``VDD`` and 48 on ``VSS``
+
+On these points the drop was 2.08% on ``VDD`` and 2.12% on ``VSS``, within
+the block's limit of 3%. For these figures to hold, the NPU must feed each
+copy at the same places, with a bump of at least 16 um over each of the 18
+positions (moved with the copy's origin), joined through V9 to every strap
+of its rail under the pad. A single contact for each bump, or fewer bumps,
+gives a higher drop, which was not analysed. The drop of the NPU's own grid,
+bumps and package adds to the block's, so the NPU has to keep its share
 within what is left of the chip's limit after the block's 3%. Each SRAM was
 counted at 4 mW in all, which the NPU's own analysis should use as well.
 
