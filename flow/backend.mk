@@ -121,7 +121,18 @@ report-clocks: $(LAYOUT_DIR)/final.odb
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/report_clocks.log; exit 1; }
 	@sed -n '/^Clock insertion/,$$p' $(LAYOUT_DIR)/logs/report_clocks.log | grep -v "^wrote"
 
-backend-checks: check-overflow-pins check-slvt report-clocks report-hold-buffers
+# Clock branches of the worst setup paths at SS and hold paths at FF, on the
+# router's extraction of the final layout.
+report-gate-branches: $(LAYOUT_DIR)/final.odb
+	@for corner in ss ff; do \
+	  $(backend_environment) DESIGN=$(abspath $<) SPEF=$(abspath $(LAYOUT_DIR)/final.spef) CORNER=$$corner \
+	  REPORT=$(abspath $(LAYOUT_DIR)/reports/gate_branches_$$corner.txt) \
+	  $(PNR) -log $(LAYOUT_DIR)/logs/gate_branches_$$corner.log scripts/gate_branches.tcl > /dev/null \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/gate_branches_$$corner.log; exit 1; }; \
+	  cat $(LAYOUT_DIR)/reports/gate_branches_$$corner.txt; \
+	done
+
+backend-checks: check-overflow-pins check-slvt report-clocks report-hold-buffers report-gate-branches
 
 # TARGETS
 cts: $(LAYOUT_DIR)/9_cts.odb
@@ -135,4 +146,4 @@ eco: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.gds
 final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png \
   $(LAYOUT_DIR)/8_detail_place_units.png $(LAYOUT_DIR)/10_groute_congestion.png backend-checks
 
-.PHONY: cts groute droute gds picture eco final backend-checks check-overflow-pins check-slvt report-clocks report-hold-buffers
+.PHONY: cts groute droute gds picture eco final backend-checks check-overflow-pins check-slvt report-clocks report-hold-buffers report-gate-branches
