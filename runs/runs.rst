@@ -239,3 +239,33 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,740
      - 15-eight-lane-signoff
+   * - 23
+     - gate copies of at most 64 registers before the clock tree (trial)
+     - detailed route, router's extraction
+     - +41.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 10,839
+     - 16-gate-branches
+   * - 24
+     - 60 um between clock tree buffers (trial)
+     - detailed route, router's extraction
+     - +35.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,758
+     - 16-gate-branches
+   * - 25
+     - BUFx16f and BUFx24 in the clock tree (trial)
+     - detailed route, router's extraction
+     - +28.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,744
+     - 16-gate-branches
