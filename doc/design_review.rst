@@ -162,3 +162,91 @@ the row.
        of the channel 0 product of the lowest enabled lane of the next beat
        with a non-empty mask, after the checksum has taken the product.
      - ``+test=checksum``, the reference model's tests
+
+Reviews of the layout
+---------------------
+
+The signed-off eight-lane layout was reviewed twice against its reports,
+pictures and hand-off views. L1 to L7 come from the first review and L8 to
+L10 from the second. The last column names the run record, the make target
+or the sign-off check that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The crossbar's global-route cells ran near 100% with padding spread
+       over every cell, so a small change could overflow at the centre.
+     - serious
+     - Padding only on the scatter and queue cells, and a partial placement
+       blockage of 50% over the crossbar band, removed before legalization.
+     - runs/10-crossbar-relief and 13-unit-placement, ``make
+       check-overflow-pins`` (zero overflow with the pin order)
+   * - L2
+     - Scan chains crossed clock-gate branches 8,016 times, and 5,490 hold
+       buffers sat on those links.
+     - moderate
+     - Chains are stitched one gate branch at a time.
+     - runs/11-hold-buffers, ``make report-hold-buffers``
+   * - L3
+     - After routing, ``axi_clk`` reached its registers 23.5 ps after ``clk``
+       at SS, against a balance measured on estimated wires.
+     - serious
+     - The balance chain is trimmed on the router's extraction after
+       detailed routing.
+     - runs/12-clock-trim, ``make report-clocks``, sign-off ``clocks`` and
+       ``slack``
+   * - L4
+     - The plan's floorplan was not shown against the placement.
+     - moderate
+     - A unit map and a unit-coloured placement picture are made with every
+       layout.
+     - runs/13-unit-placement, ``make final``
+   * - L5
+     - Liberty views written with both corners loaded give the fast view the
+       slow clock-to-output, which hides hold misses at the top.
+     - serious
+     - Each view is written in a session of its own from the sign-off
+       extraction of its corner.
+     - runs/14-views-per-corner, ``make view-hold-compare``, sign-off
+       ``rebuilt``
+   * - L6
+     - The worst paths were not traced to their units.
+     - moderate
+     - The five worst setup and hold endpoints are listed by unit.
+     - runs/15-eight-lane-signoff (scripts/worst_endpoints.py)
+   * - L7
+     - The README gave the locked cell figure as the design's estimate.
+     - minor
+     - The figure is described as a ceiling, and the plan's measured counts
+       stand as the estimate.
+     - none needed (wording)
+   * - L8
+     - The worst setup path lost 51 ps to its clocks across two gate
+       branches, and functional hold buffers doubled without a traced cause.
+     - moderate
+     - Traced: the tree is balanced within 2.4 ps, the loss is OCV on the
+       unshared part of the two clock paths, and most of the new hold
+       buffers are the router's padding at global route. Three tree changes
+       were tried and none moved it, so the tree stays.
+     - runs/16-gate-branches, ``make report-gate-branches``
+   * - L9
+     - The integration notes gave a 25 ps tree match instead of the measured
+       insertions, and said nothing of two copies, keep-outs or the supply
+       feed that the drop figure rests on.
+     - moderate
+     - Measured insertions and port skew, the placements that keep the south
+       order, the LEF's keep-outs and the bump feed points are given.
+     - doc/integration.rst, sign-off ``clocks`` and ``ir``
+   * - L10
+     - The FF view reads 9 to 14 ps more hold at the inputs than sign-off.
+     - serious
+     - The integrator keeps 15 ps of hold margin on the view, stated next to
+       it in the hand-off table.
+     - runs/14-views-per-corner, ``make view-hold-compare``
