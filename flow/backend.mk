@@ -18,7 +18,11 @@ backend_environment = \
   MACRO_LEF=$(MACRO_LEF) \
   MACRO_LIB=$(MACRO_LIB) \
   CTS_ARGS='$(CTS_ARGS)' \
-  PNR_SETTINGS_TCL=$(if $(PNR_SETTINGS_TCL),$(abspath $(PNR_SETTINGS_TCL))) \
+  PNR_SETTINGS_TCL=$(if $(PNR_SETTINGS_TCL),$(abspath $(PNR_SETTINGS_TCL)))
+
+# Only the ECO reads sign-off's extraction. Kept out of the other stages' settings, so that a
+# sign-off run does not make the layout stages look stale.
+eco_environment = \
   ECO_SPEF_SS=$(if $(ECO_SPEF_SS),$(abspath $(ECO_SPEF_SS))) \
   ECO_SPEF_FF=$(if $(ECO_SPEF_FF),$(abspath $(ECO_SPEF_FF)))
 
@@ -29,22 +33,23 @@ cell_gds := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 # STAMPS
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten only when that
 # changes, so its date alone tells make that the stage is stale.
-# Arguments: stamp name, inputs.
+# Arguments: stamp name, inputs, settings of this stage alone.
 define content_stamp
 $(LAYOUT_DIR)/stamps/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D) $(LAYOUT_DIR)/logs
-	@{ sha256sum $(2); echo '$$(backend_environment)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2); echo '$$(backend_environment) $(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Arguments: stage, script, database written, inputs besides the scripts.
+# Arguments: stage, script, database written, inputs besides the scripts, settings of this
+# stage alone.
 define backend_stage
-$(call content_stamp,$(1),$(4) flow/corners.tcl flow/$(2).tcl)
+$(call content_stamp,$(1),$(4) flow/corners.tcl flow/$(2).tcl,$(5))
 
 $(LAYOUT_DIR)/$(3).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
 	@echo "layout stage $(1), log in $(LAYOUT_DIR)/logs/$(1).log"
-	@$$(backend_environment) $(TIME) -f '$(1): %e s, %M KB' -o $(LAYOUT_DIR)/logs/$(1).time \
+	@$$(backend_environment) $(5) $(TIME) -f '$(1): %e s, %M KB' -o $(LAYOUT_DIR)/logs/$(1).time \
 	  $$(PNR) -log $(LAYOUT_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 	@grep -h "^balance\|^SRAM\|^first global\|^ECO\|^tns\|^wns\|^worst slack" $(LAYOUT_DIR)/logs/$(1).log || true
@@ -56,7 +61,7 @@ endef
 $(eval $(call backend_stage,cts,cts,9_cts,$(LAYOUT_DIR)/8_detail_place.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) scripts/report_clocks.tcl))
 $(eval $(call backend_stage,groute,route_global,10_groute,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call backend_stage,droute,route_detail,final,$(LAYOUT_DIR)/10_groute.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call backend_stage,eco,eco,eco,$(LAYOUT_DIR)/final.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SPEF_SS) $(ECO_SPEF_FF)))
+$(eval $(call backend_stage,eco,eco,eco,$(LAYOUT_DIR)/final.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SPEF_SS) $(ECO_SPEF_FF),$$(eco_environment)))
 
 $(LAYOUT_DIR)/9_cts.def: $(LAYOUT_DIR)/9_cts.odb
 	@test -s $@
