@@ -269,3 +269,23 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,744
      - 16-gate-branches
+   * - 26
+     - release candidate c91e260 from a fresh clone, then ``--release``
+     - SIGNOFF PASS, release
+     - +41.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,740
+     - 17-release
+   * - 27
+     - release 1.0, commit 30490c7, from a fresh clone, then ``--release``
+     - SIGNOFF PASS, release
+     - +41.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,740
+     - 17-release
