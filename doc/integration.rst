@@ -7,8 +7,8 @@ notes give what the integrator needs around them: the views, the placement of
 the two copies, the clocks and resets, the port budgets and the supply.
 
 The measured figures below (clock insertion, hold at the ports, supply drop)
-are those of run 22 (*Sign-off at eight lanes*). They are replaced by those of
-the release run when its views are committed.
+are those of release 1.0, run 27 (*Release 1.0*), whose layout is the same
+as that of run 22 (*Sign-off at eight lanes*).
 
 Hand-off views
 --------------

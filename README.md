@@ -11,18 +11,17 @@ drained sums. The block is one flat ASAP7 macro with eight
 
 ![Layout](runs/images/layout.png)
 
-**Status: SIGNOFF PASS at eight lanes.** `make signoff` on commit f481b3d
-rebuilt the block from the sources to GDS and ran the project's own checks,
-which passed, and the sign-off command, which passed every check but
-`record`, since the recorded figures were still those of the six-lane
-layout. The run with `--record` on the same layout gave
-`SIGNOFF PASS bev_splat: 28 passed`. The figures below come from those two runs
-(`runs/15-eight-lane-signoff.rst`, run 22). `make signoff` on a fresh clone
-of commit d9b6534, with an empty `build/`, then rebuilt the same final DEF
-byte for byte and gave `SIGNOFF PASS bev_splat: 29 passed`, `record`
-included. SRAM timing, power and drop rest
-on the kit's typical-only SRAM view and an assumed 4 mW per SRAM, so those
-figures are estimates.
+**Release 1.0: SIGNOFF PASS at eight lanes, inside the locked outline.**
+`make signoff` on a fresh clone of commit 30490c7 with an empty `build/`
+rebuilt the block from the sources to GDS, ran the project's own checks,
+which passed, wrote the hand-off views and ran the sign-off command, which
+gave `SIGNOFF PASS bev_splat: 31 passed`. `signoff run
+signoff/bev_splat.toml --release` on the same layout then gave
+`SIGNOFF PASS bev_splat: 31 passed`, with nothing open. The figures
+below and the layout picture come from that run (run 27,
+`runs/17-release.rst`). Its final DEF is the same, byte for byte, as that
+of run 22. SRAM timing, power and drop rest on the kit's typical-only SRAM
+view and an assumed 4 mW per SRAM, so those figures are estimates.
 
 ## Targets and results
 
@@ -36,15 +35,17 @@ figures are estimates.
 | static drop per rail | at most 3% | VDD 2.08%, VSS 2.12% (estimate) | sign-off `ir` |
 | global-route overflow, pin order unchanged | 0 | 0, 583 pins in the recorded order | own check `check_overflow_pins.py` |
 | sustained throughput, bit-exact | at least 0.55 per lane per cycle | 0.629, every drain bit-exact | testbench workload run, sign-off `goals` |
-| lanes | 8 planned, 6 to 8 allowed | 8 | `doc/plan.rst`, Lane count |
+| outline | at most 27,700 um2 (locked goal), 2:1, long edge south | die 235.278 x 117.720 um = 27,697 um2, frozen in `flow/outline.tcl` | sign-off `goals` |
 | starting utilization | 46% | 45.99% | own check `check_floorplan.py` |
-| outline | 2:1, long edge south | die 235.278 x 117.720 um (27,697 um2), core 232.686 x 115.560 um, frozen in `flow/outline.tcl` | floorplan stage |
+| lanes | 8 planned, 6 to 8 allowed | 8 | `doc/plan.rst`, Lane count |
 | size | about 50,000 cells (estimate) | 57,390 from synthesis, 62,546 placed, 65,398 routed | sign-off `size`, `placement` |
 | signal layers | M1 to M7, M8 and M9 for power | met | sign-off `routing` |
 | coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 97%, 90% | sign-off `mutants` |
+| planted faults | each caught | 6 of 6, 2 of them at a release | sign-off `faults` |
+| hand-off views | committed LEF and Liberty equal the built ones | equal | sign-off `rebuilt` |
 | power on the workload | | 64.8 mW, 33.1 mW of it in the SRAMs (estimate) | sign-off `power` |
-| clock insertion, axi_clk against clk | within 10 ps at SS and FF (plan) | -1.5 ps at SS, -3.8 ps at FF | sign-off clock arrivals |
+| clock insertion at the port registers, SS and FF | `axi_clk` within 10 ps of `clk` (plan) | `clk` 313.8 and 188.6 ps, `axi_clk` 312.3 and 184.8 ps | sign-off clock arrivals |
 
 The locked limits give `cells = 100000` and judge the count against 1.5 times
 that. The figure is a ceiling of twice the planned estimate, so that the
@@ -52,46 +53,82 @@ synthesis settings cannot fail the size check; it is not the estimate. The
 design is held to the plan's estimate instead: the plan gives the counts
 measured at eight lanes in place of the 50,000 first estimated.
 
+## Release 1.0
+
+The release is the hard macro `bev_splat` for the NPU, which carries two
+copies. `make handoff` builds every view into `build/layout/views`: GDS, LEF,
+Liberty at SS and FF, the routed netlist, SPEF at SS and FF, the SDC and the
+pin order. The LEF and both Liberty views are also committed in `views/`,
+and every sign-off run holds them to the views built from its layout. How to
+place the two copies, feed their supply and read their views is in
+`doc/integration.rst`, and the ports and registers are specified in
+`doc/interface.rst`.
+
+Estimated, not measured:
+
+* SRAM timing rests on the kit's typical-only view, with twice the cells'
+  OCV derate.
+* SRAM power is counted as 4 mW each, in the power figure and the drop.
+* Glitch power is not counted, since the workload runs without cell delays.
+
+Not checked:
+
+* The kit has no antenna rules, so the `antenna` check has nothing to judge.
+* The kit has no LVS deck. LVS traced metal and vias to the cells' pins
+  without extracting devices.
+* DRC ran on 58 of 288 windows of 10 um.
+* No ATPG was run. The scan shift simulation checks the chains only.
+
 ## What is closed and what is open
 
-Closed: the RTL is frozen at eight lanes at commit c4bed36, with the outline
-above, and the whole sign-off passes. An RTL change after freeze needs a
-reason from a report, a review or a failing test.
+Closed: the whole sign-off passes, at a release too, inside the locked
+outline, and the hand-off views are built and held to the committed ones. The
+RTL is frozen at eight lanes at commit c4bed36, with the outline above. An RTL
+or outline change needs a reason from a report, a review or a failing test.
 
-Open or not checked:
+Open:
 
-* The outline is frozen in `flow/outline.tcl` and `doc/plan.rst`, and is not
-  yet a goal in the locked limits. SLVT (28%) is not in the locked limits
-  either, so an own check covers it.
-* Three mutants survive although the bars pass. The testbench could not
-  catch them within the specification, as the list below says.
+* The worst setup path (`u_tile.u_drain.half_sums[79]`, +41.7 ps) loses
+  about 30 ps to OCV on the part of its two clock paths that they do not
+  share, which split three cells below the clock pin. The tree itself is
+  balanced within 2.4 ps on the worst paths. Gate copies, a shorter tree and
+  wider tree buffers were tried and did not move it (`runs/16-gate-branches.rst`).
+* Of the 2,250 hold buffers, 1,228 sit on functional paths. 367 of those
+  repair real violations at the clock tree stage, and 861 are the router's
+  padding at global route of endpoints that meet hold narrowly.
 * The sign-off equivalence check left 56 of 43,506 compare points in the
   checksum to 20,000 random cycles rather than a proof. The equivalence run
   of CI proves the placed netlist against the RTL.
-* The hold buffers on functional paths doubled with the new scan order and
-  placement (636 to 1,228), mostly at the beat slot's lane registers and in
-  the bank pipelines, on paths between differently gated branches. The cause
-  was not traced (`runs/11-hold-buffers.rst`).
+* The FF view reads 9 to 14 ps more hold at the inputs than sign-off, so the
+  integration notes ask for 15 ps of margin on it.
+* A mirrored copy (FN) reverses the south pin order and was never placed.
+* SLVT (28%) is not in the locked limits, so an own check covers it.
 * The ECO stage (`flow/eco.tcl`) ran only on a clean layout, where it changed
   nothing. The clock trim after detailed routing uses the same incremental
   routing and ran on every layout since run 14.
-* The kit has no antenna rules and no LVS deck. LVS traced metal and vias to
-  the cells' pins without extracting devices, and DRC ran on 58 of 288
-  windows of 10 um.
-* Glitch power is not counted, since the workload runs without cell delays.
-* The scan shift simulation checks the chains only. No ATPG was run.
 
-Mutants that survived a sign-off run, and what was done:
+Mutants that survive, and why:
 
-| Mutant | What was done |
+| Mutant | Why it survives |
 |---|---|
-| reset of the drain's `accumulate_last` lost (`rtl/bev_drain.sv`) | Still survives. The register is cleared by its own input from the second reset edge on, so any reset of the specified minimum length (4 cycles) hides the loss. A 1-cycle reset in a private bench caught it (an extra compare in PASS_COUNT), but that is shorter than the specification allows. |
-| one sticky bit of the drain rounding stuck at 0 (`rtl/bev_bank_scale.sv`) | Caught since the drain run covers every sticky bit of every shift in every bank and channel. |
-| a queue's room count after a first write stuck (`rtl/bev_bank_queue.sv`) | Still survives. The mutant lets a queue use its eighth entry, which the design holds, so nothing is lost. Only the cycle at which `up_ready` rises moves, and the specification fixes no such cycle. |
-| a bank pipeline's clock-gate enable stuck at 1 (`rtl/bev_bank.sv`) | Still survives, as a power-only change. Every register behind that gate is read only under a valid bit on an ungated clock, or in the cycle after the drain opens the gate itself. |
+| reset of the drain's `accumulate_last` lost (`rtl/bev_drain.sv`) | The register is cleared by its own input from the second reset edge on, so any reset of the specified minimum length (4 cycles) hides the loss. A 1-cycle reset in a private bench caught it (an extra compare in PASS_COUNT), but that is shorter than the specification allows. |
+| a queue's room count after a first write stuck (`rtl/bev_bank_queue.sv`) | The mutant lets a queue use its eighth entry, which the design holds, so nothing is lost. Only the cycle at which `up_ready` rises moves, and the specification fixes no such cycle. |
+| a bank pipeline's clock-gate enable stuck at 1 (`rtl/bev_bank.sv`) | A power-only change. Every register behind that gate is read only under a valid bit on an ungated clock, or in the cycle after the drain opens the gate itself. |
 
-At eight lanes the redrawn mutant set leaves the same three survivors, and no
-new one.
+A fourth survivor of an earlier run, one sticky bit of the drain rounding
+stuck at 0 (`rtl/bev_bank_scale.sv`), is caught since the drain run covers
+every sticky bit of every shift in every bank and channel.
+
+Planted faults, each in a copy of the project, by a patch in `tests/faults/`:
+
+| Fault | Caught by |
+|---|---|
+| forwarding for back-to-back hits on one cell removed | testbench `forward` run |
+| checksum compare fed from the sums after shifting | testbench `checksum` run |
+| Q7.4 product rounded ties-away instead of ties-to-even | testbench `random` run |
+| reset synchronizer cut to one flop | sign-off `crossings` |
+| two ports of the south order swapped in the pin script (release only) | own floorplan check |
+| the scan link through the lockup latch skipped in the stitching (release only) | own scan shift simulation |
 
 ## Repository
 
@@ -101,7 +138,7 @@ new one.
 | `models/` | the simulation model of the SRAM with the LEF's pins |
 | `tb/` | the self-checking testbench (ten runs) |
 | `model/` | the bit-exact reference model and the cycle model of the contribution path |
-| `tests/` | the model's tests, the generated replay cases and the four-state reset check |
+| `tests/` | the model's tests, the generated replay cases, the four-state reset check and the planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes and for the layout flow |
 | `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing, GDS and ECO stages |
 | `scripts/` | the project's own checks of what sign-off does not measure |
@@ -109,6 +146,7 @@ new one.
 | `tools/` | which tool runs each step, with versions and settings (`tools/README.rst`) |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `views/` | the committed hand-off LEF and Liberty views |
 
 ## Building and testing
 
@@ -120,9 +158,10 @@ stage reruns only when the content of its inputs changes.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist |
-| `make signoff` | the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift) and the whole sign-off |
-| `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks and hold buffers |
+| `make signoff` | the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
+| `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
-| `make handoff` | the hand-off views into `build/layout/views`, after `make signoff` |
+| `make handoff` | the layout if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views` |
+| `make handoff-update` | `make handoff`, then the LEF and Liberty copied into `views/` for a commit |
 | `make view-hold-compare` | hold at the ports from the FF view beside sign-off's FF figures |
 | `make sim` | the testbench runs in the simulator |
