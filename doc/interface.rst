@@ -3,7 +3,8 @@ Interface of bev_splat
 
 This note gives everything that can be seen at the ports of ``bev_splat``, with
 ``LANES`` at its value of 8. It is written so that a testbench can be built from
-it alone. Sizes that follow ``LANES`` are given as formulas.
+it alone. Sizes that follow ``LANES`` are given as formulas. It describes
+release 1.1, and every item that release 1.1 adds to release 1.0 is marked.
 
 Ports
 -----
@@ -234,6 +235,30 @@ The check total, the drain sum and the eight camera sums are copied into
 registers at the compare and held until the next compare. The running sums are
 then cleared for the next pass.
 
+Clipped bytes
+~~~~~~~~~~~~~
+
+Release 1.1 counts the drained bytes of each pass that are clipped. A byte is
+clipped when its rounded value ``round_half_even(a / 2^s)`` lies outside -128 to
+127. A rounded value of exactly -128 or 127 is not clipped. Note that a shifted
+value of -129 that rounds up to -128 (``a / 2^s`` from -128.5 up to but not
+including -128) is not counted, even though the drain takes its saturation
+decision on the shifted value.
+
+Bank b of the tile holds cells 8r+b. Each of the eight banks counts the clipped
+bytes of its own cells as they are drained, next to its bank sum, up to 512 (128
+cells of four channels). The drain adds the eight bank counts in the same two
+steps as the drain sum, first two halves of four banks and then the total, which
+is at most 4,096. The count adds no cycle to the drain and does not change the
+throughput.
+
+At the compare the total is copied into SAT_COUNT together with the check total
+and the drain sum, and it is held until the next compare. The running counts
+are then cleared for the next pass, as the running sums are. When the total is
+not 0, IRQ_STATUS.SATURATED is set at the same ``axi_clk`` edge as PASS_DONE of
+that compare. The count and SATURATED do not depend on the outcome of the
+compare and are set whether or not MISMATCH is.
+
 Error injection
 ---------------
 
@@ -279,12 +304,12 @@ writes.
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] MISMATCH, [1] PASS_DONE
+     - [0] MISMATCH, [1] PASS_DONE, [2] SATURATED (release 1.1)
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] MISMATCH, [1] PASS_DONE
+     - [0] MISMATCH, [1] PASS_DONE, [2] SATURATED (release 1.1)
    * - 0x014
      - PASS_COUNT
      - RO
@@ -310,6 +335,11 @@ writes.
      - RO
      - 0
      - [15:0] channel 2, [31:16] channel 3
+   * - 0x028
+     - SAT_COUNT
+     - RO
+     - 0
+     - [12:0] bytes clipped in the last compared pass, 0 to 4,096 (release 1.1)
    * - 0x040 + 8c
      - CAMERA_SUM_LO(c)
      - RO
@@ -321,15 +351,18 @@ writes.
      - 0
      - [15:0] channel 2, [31:16] channel 3
 
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, one ``axi_clk``
-cycle after the register changes.
+In release 1.0, IRQ_STATUS and IRQ_ENABLE have only bits [1:0], and bit 2
+reads 0 and ignores writes. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
+not 0, one ``axi_clk`` cycle after the register changes.
 
 Address bits 1 and 0 are ignored, so an access goes to the word that holds its
 byte address. Every other word address in 0x000 to 0xFFC is unmapped. A read from it returns
 SLVERR with data 0, and a write to it returns SLVERR and changes nothing. A
-write to a read-only register returns OKAY and changes nothing. Byte strobes
-apply to CTRL, STATUS, IRQ_STATUS and IRQ_ENABLE, so a field changes only where
-its byte's strobe is 1.
+write to a read-only register returns OKAY and changes nothing. Release 1.0
+leaves 0x028 unmapped. In release 1.1 it holds the read-only SAT_COUNT, and the
+unmapped words below the camera sums are 0x02C to 0x03C. Byte strobes apply to
+CTRL, STATUS, IRQ_STATUS and IRQ_ENABLE, so a field changes only where its
+byte's strobe is 1.
 
 AXI4-Lite behaviour
 -------------------
@@ -347,6 +380,12 @@ AXI4-Lite behaviour
 * A write and a hardware update of the same register at the same edge: a W1C
   write and a new event on the same IRQ_STATUS or STATUS bit leave the bit set.
   Any other hardware-updated register is read-only, so its update wins.
+* A write to IRQ_ENABLE and a SATURATED event at the same edge both take effect
+  (release 1.1), and ``irq`` follows one ``axi_clk`` cycle after the registers
+  change.
+* A read of SAT_COUNT whose AR is taken at the ``clk`` edge that copies the
+  count returns the count of the previous pass, by the read rule above
+  (release 1.1).
 * Writing CTRL.SHIFT while a drain runs does not change that drain, which
   uses the value copied when it started.
 * A request on CTRL.INJECT written at ``axi_clk`` edge A applies to the first
@@ -361,8 +400,9 @@ Clocks
 
 ``axi_clk`` is ``clk`` divided by two outside the block, with rising edges
 aligned at the pins. Transfers between the domains are timed in one core period
-and use no synchronizer. An event from the core domain (pass done, mismatch) is
-held for two core cycles, so exactly one ``axi_clk`` edge sees it.
+and use no synchronizer. An event from the core domain (pass done, mismatch and,
+from release 1.1, saturated) is held for two core cycles, so exactly one
+``axi_clk`` edge sees it.
 
 Resets
 ------
@@ -381,14 +421,18 @@ until the second rising edge after it rises. Both clocks must run during reset.
      - 4 ``clk`` cycles
      - Clears the core: the input buffer, pipelines, queues, checksums, drain,
        PASS_COUNT, the copied totals and camera sums, and a pending INJECT
-       request. After release the tile is written to zero (128 cycles, STATUS.CLEARING)
-       and then ``up_ready`` rises. AXI registers keep their values. An event on
-       its way to the AXI domain in the cycles of the reset may be lost.
+       request. Release 1.1 also clears the clipped-byte counts and SAT_COUNT,
+       so a reset during a drain loses the count of that pass and SAT_COUNT
+       reads 0 after it. After release the tile is written to zero (128
+       cycles, STATUS.CLEARING) and then ``up_ready`` rises. AXI registers keep
+       their values. An event on its way to the AXI domain in the cycles of the
+       reset may be lost.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - Clears CTRL.SHIFT, STATUS.MISMATCH, IRQ_STATUS, IRQ_ENABLE and any AXI
        transfer in progress, and drives ``irq`` low. A pending INJECT request
-       is kept. The core keeps running.
+       is kept. The core keeps running. SAT_COUNT and the count of a pass
+       being drained are kept (release 1.1).
        An event that reaches the AXI domain while it is in reset is lost.
 
 While a domain's logic is in reset, every ready and valid output of that domain
