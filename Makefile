@@ -59,6 +59,7 @@ $(SYNTH_NETLIST): build/synth.sha
 -include flow/layout.mk
 -include flow/backend.mk
 -include flow/scan.mk
+-include flow/saturation.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,
@@ -136,6 +137,7 @@ COMMITTED_VIEWS = bev_splat.lef bev_splat_ss.lib bev_splat_ff.lib
 handoff: final views
 	$(MAKE) extract
 	$(MAKE) handoff-views
+	$(MAKE) eco-handoff
 
 # EXTRACTION
 # The extraction runs alone, into a folder of its own, ahead of the full
@@ -197,8 +199,8 @@ view-hold-compare:
 # FULL SIGN-OFF
 # Everything from the sources to GDS, the project's own checks of what the
 # sign-off command does not measure, the hand-off views, then the command
-# itself. Every step runs even when an earlier one fails, and the target fails
-# if any did.
+# itself, for release 1.0 and then for the ECO of release 1.1. Every step runs
+# even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift
 
 signoff: views
@@ -207,15 +209,17 @@ signoff: views
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check: FAILED"; status=1; }; done; \
 	{ $(MAKE) extract && $(MAKE) handoff-views; } || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # LANDING TEST
 # Sign-off of the sources and the bench, the model's tests, the flow through
 # placement with its floorplan and scan check, equivalence of the placed
-# netlist, the early sign-off run on the placed design and the reset check.
+# netlist, the early sign-off run on the placed design, the reset check, and the
+# patched bench of release 1.1 under its own configuration.
 PYTEST ?= python3 -m pytest
 
-CI_STEPS = ci-signoff ci-model place equiv signoff-early xcheck ci-scan
+CI_STEPS = ci-signoff ci-model place equiv signoff-early xcheck ci-scan eco-ci
 
 ci: views
 	@passed=0; failed=0; \
