@@ -188,6 +188,14 @@ global_placement -incremental -skip_io -density 0.6 -pad_left 1 -pad_right 1
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # CLOCK AND SCAN OF THE NEW REGISTERS
+proc by_distance {x y first second} {
+  lassign [[find_inst $first] getLocation] x1 y1
+  lassign [[find_inst $second] getLocation] x2 y2
+  set d1 [expr {abs($x1 - $x) + abs($y1 - $y)}]
+  set d2 [expr {abs($x2 - $x) + abs($y2 - $y)}]
+  expr {$d1 < $d2 ? -1 : ($d1 > $d2 ? 1 : 0)}
+}
+
 # A new register takes the clock leaf of the nearest register on the same clock gate, and
 # enters the scan chain just ahead of it, so the chain stays on that gate's branch and no
 # port is added.
@@ -207,7 +215,19 @@ foreach item $new_flops {
     }
   }
   connect_pin $inst CLK [[$best findITerm CLK] getNet]
-  connect_pin $inst SE [[$best findITerm SE] getNet]
+
+  # The scan enable comes from the nearest register whose enable net can take one more pin,
+  # since the floorplan check holds each net of the enable tree to 64 pins.
+  set enable ""
+  foreach name [lsort -command [list by_distance $x $y] $siblings] {
+    set net [[[find_inst $name] findITerm SE] getNet]
+    if {[llength [$net getITerms]] < 64} {
+      set enable $net
+      break
+    }
+  }
+  if {$enable eq ""} { error "ECO: no scan enable net with room near [$inst getName]" }
+  connect_pin $inst SE $enable
   set link [[$best findITerm SI] getNet]
   connect_pin $inst SI $link
   connect_pin $best SI [[$inst findITerm QN] getNet]

@@ -9,6 +9,10 @@ ECO_SYNTH_DIR   := build/eco/synth
 ECO_NETLIST_DIR := build/eco/netlist
 ECO_DIR         := build/eco/layout
 ECO_CONFIG      := signoff/bev_splat_saturation.toml
+# Release 1.0's files, named here and not by the variables that sub-makes of the checks and
+# views override.
+RELEASE_DIR     := build/layout
+RELEASE_CHAINS  := $(RELEASE_DIR)/reports/scan_chains.txt
 ECO_RTL          = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_VIEWS_DIR   ?= build/eco/views
 ECO_EXTRACT_DIR ?= build/signoff/extract_saturation
@@ -57,13 +61,13 @@ $(ECO_SYNTH_DIR)/bev_splat.v: build/eco_synth.sha $(ECO_SRC)/applied
 # Found from the routed netlist of release 1.0 and the new synthesis, and proved equal to
 # the patched RTL before any cell is placed.
 ECO_LIBERTY = "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*" "$(MACRO_LIB)"
-$(eval $(call stage_inputs,eco_netlist,build/eco_synth.sha $(LAYOUT_DIR)/final.v scripts/functional_eco.py))
+$(eval $(call stage_inputs,eco_netlist,build/eco_synth.sha $(RELEASE_DIR)/final.v scripts/functional_eco.py))
 
 eco-netlist: $(ECO_NETLIST_DIR)/patch.tcl
 
-$(ECO_NETLIST_DIR)/patch.tcl: build/eco_netlist.sha $(ECO_SYNTH_DIR)/bev_splat.v $(LAYOUT_DIR)/final.v
+$(ECO_NETLIST_DIR)/patch.tcl: build/eco_netlist.sha $(ECO_SYNTH_DIR)/bev_splat.v $(RELEASE_DIR)/final.v
 	@mkdir -p $(ECO_NETLIST_DIR)
-	$(PYTHON) scripts/functional_eco.py --routed $(LAYOUT_DIR)/final.v --synth $(ECO_SYNTH_DIR)/bev_splat.v \
+	$(PYTHON) scripts/functional_eco.py --routed $(RELEASE_DIR)/final.v --synth $(ECO_SYNTH_DIR)/bev_splat.v \
 	  --liberty $(ECO_LIBERTY) --patch $@.new --netlist $(ECO_NETLIST_DIR)/patched.v \
 	  --report $(ECO_NETLIST_DIR)/report.txt --removed $(ECO_NETLIST_DIR)/removed.toml
 	@mv $@.new $@
@@ -108,7 +112,7 @@ eco-xcheck: $(ECO_SRC)/applied
 # Both read release 1.0's database and write only under $(ECO_DIR).
 eco_layout_environment = $(subst LAYOUT_DIR=$(abspath $(LAYOUT_DIR)),LAYOUT_DIR=$(abspath $(ECO_DIR)),$(backend_environment)) \
   ECO_START=../../layout/final ECO_PATCH=$(abspath $(ECO_NETLIST_DIR)/patch.tcl) \
-  ECO_START_CHAINS=$(abspath $(SCAN_CHAINS))
+  ECO_START_CHAINS=$(abspath $(RELEASE_CHAINS))
 
 define eco_stage
 $(ECO_DIR)/stamps/$(1).sha256: $(2) FORCE
@@ -127,7 +131,7 @@ $(ECO_DIR)/$(3).odb: $(ECO_DIR)/stamps/$(1).sha256
 	@test -s $$@
 endef
 
-$(eval $(call eco_stage,place,$(LAYOUT_DIR)/final.odb $(SCAN_CHAINS) $(ECO_NETLIST_DIR)/patch.tcl flow/corners.tcl flow/functional_eco_place.tcl $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC),eco_groute))
+$(eval $(call eco_stage,place,$(RELEASE_DIR)/final.odb $(RELEASE_CHAINS) $(ECO_NETLIST_DIR)/patch.tcl flow/corners.tcl flow/functional_eco_place.tcl $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC),eco_groute))
 $(eval $(call eco_stage,route,$(ECO_DIR)/eco_groute.odb $(ECO_NETLIST_DIR)/patch.tcl flow/corners.tcl flow/functional_eco_route.tcl $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC),final))
 
 $(ECO_DIR)/eco_groute.def $(ECO_DIR)/reports/eco_overflow.txt: $(ECO_DIR)/eco_groute.odb
@@ -150,8 +154,8 @@ eco-route: $(ECO_DIR)/final.odb
 eco-layout: $(ECO_DIR)/final.gds
 
 # PICTURE OF THE ECO
-$(ECO_DIR)/final.png: $(ECO_DIR)/final.def $(LAYOUT_DIR)/final.def flow/eco_picture.py flow/pictures.py
-	$(PYTHON) flow/eco_picture.py --def $(ECO_DIR)/final.def --start-def $(LAYOUT_DIR)/final.def \
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.def $(RELEASE_DIR)/final.def flow/eco_picture.py flow/pictures.py
+	$(PYTHON) flow/eco_picture.py --def $(ECO_DIR)/final.def --start-def $(RELEASE_DIR)/final.def \
 	  $(addprefix --lef ,$(cell_lefs)) --out $@
 
 $(ECO_DIR)/eco_groute_congestion.png: $(ECO_DIR)/eco_groute.def $(ECO_DIR)/eco_groute.odb flow/pictures.py
@@ -167,7 +171,7 @@ $(ECO_CHAINS) $(ECO_DIR)/eco_groute.guide: $(ECO_DIR)/eco_groute.odb
 	@test -s $@
 
 eco-floorplan-check: $(ECO_DIR)/final.def
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DIR)/final.def --start-def $(LAYOUT_DIR)/5_power.def \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_DIR)/final.def --start-def $(RELEASE_DIR)/5_power.def \
 	  --pin-order $(PIN_ORDER) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(MACRO_LEF) --flow flow
