@@ -250,3 +250,47 @@ or the sign-off check that covers the row.
      - The integrator keeps 15 ps of hold margin on the view, stated next to
        it in the hand-off table.
      - runs/14-views-per-corner, ``make view-hold-compare``
+
+Review of the saturation count ECO
+----------------------------------
+
+The plan for release 1.1 was reviewed against the requirements, the released
+interface and RTL before the ECO was made. The function was found sound, and
+three faults of the plan were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No net of release 1.0 carries the clip test, so a plain copy of the
+       new registers' cones repeats a shifter and range test for each of the
+       32 bytes, 2,500 to 4,400 cells in the bank band under the SRAM row.
+     - serious
+     - The ECO copies the new cones from the patched synthesis but reuses
+       every routed net that computes a function the cone needs, found by
+       simulation and by the registers it reads. The size goals follow the
+       patched synthesis, and the bank band is judged at global route.
+     - runs/18-saturation-eco, sign-off ``frozen`` (``cells_added``) and
+       ``goals``, ``make eco-check-overflow-pins``
+   * - E2
+     - The frozen placement would fail on start cells that the ECO moves or
+       removes.
+     - moderate
+     - Every start cell is locked while the new cells are placed, no start
+       cell is resized, changed registers keep their instance with the D pin
+       rewired, and the removed cells are listed, generated with the patch.
+     - sign-off ``frozen`` (``cells_moved`` 0), signoff/bev_splat_saturation.removed.toml
+   * - E3
+     - Views of release 1.1 beside those of release 1.0 would break release
+       1.0's ``rebuilt`` check.
+     - moderate
+     - The 1.1 views are built into build/eco/views and committed in
+       views/1.1, with ``[[rebuilt]]`` entries in the ECO's configuration
+       alone.
+     - sign-off ``rebuilt`` of both configurations

@@ -38,7 +38,7 @@ view and an assumed 4 mW per SRAM, so those figures are estimates.
 | outline | at most 27,700 um2 (locked goal), 2:1, long edge south | die 235.278 x 117.720 um = 27,697 um2, frozen in `flow/outline.tcl` | sign-off `goals` |
 | starting utilization | 46% | 45.99% | own check `check_floorplan.py` |
 | lanes | 8 planned, 6 to 8 allowed | 8 | `doc/plan.rst`, Lane count |
-| size | about 50,000 cells (estimate) | 57,390 from synthesis, 62,546 placed, 65,398 routed | sign-off `size`, `placement` |
+| size | about 50,000 cells (estimate) | 57,256 logic cells and 57,382 synthesized cells (sign-off `size`), 62,546 placed, 65,398 routed | sign-off `size`, `placement` |
 | signal layers | M1 to M7, M8 and M9 for power | met | sign-off `routing` |
 | coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 97%, 90% | sign-off `mutants` |
