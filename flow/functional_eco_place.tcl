@@ -188,6 +188,7 @@ global_placement -incremental -skip_io -density 0.6 -pad_left 1 -pad_right 1
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # CLOCK AND SCAN OF THE NEW REGISTERS
+set clock_groups {}
 proc by_distance {x y first second} {
   lassign [[find_inst $first] getLocation] x1 y1
   lassign [[find_inst $second] getLocation] x2 y2
@@ -214,7 +215,7 @@ foreach item $new_flops {
       set best_distance $distance
     }
   }
-  connect_pin $inst CLK [[$best findITerm CLK] getNet]
+  dict lappend clock_groups [[[$best findITerm CLK] getNet] getName] $inst
 
   # The scan enable comes from the nearest register whose enable net can take one more pin,
   # since the floorplan check holds each net of the enable tree to 64 pins.
@@ -272,6 +273,48 @@ close $handle
 if {$inserted != [llength $links]} {
   error "ECO: $inserted of [llength $links] new registers found a place in the chain list"
 }
+
+# CLOCK BRANCHES
+# New registers that share a leaf of the tree get a leaf buffer of their own beside it, of
+# the same size and fed from the same net, placed among them. Added to the leaf itself,
+# they stretched its wire across the bank band and its slew past the limit.
+set branch 0
+dict for {leaf members} $clock_groups {
+  set net [find_net $leaf]
+  if {[llength $members] < 2} {
+    connect_pin [lindex $members 0] CLK $net
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [llength [$driver getITerms]] == 0} { error "ECO: no driver of clock leaf $leaf" }
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+  }
+  incr branch
+  set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_buffer_$branch]
+  set branch_net [odb::dbNet_create $block eco_clock_net_$branch]
+  $branch_net setSigType CLOCK
+  connect_pin $buffer [[$input getMTerm] getName] [$input getNet]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $branch_net }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    connect_pin $inst CLK $branch_net
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+}
+puts "ECO clock branches added: $branch"
 
 # LEGALIZE
 # Every start cell is locked, so only the new cells move into free sites.
