@@ -355,9 +355,8 @@ set_dont_touch [get_cells *]
 unset_dont_touch [get_cells $new_names]
 set before [net_signatures]
 global_route -start_incremental
-repair_design -match_cell_footprint
-repair_timing -setup -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
-  -match_cell_footprint
+# Start cells are locked through the repair as well, which otherwise shifts a neighbour by a
+# site to make room for a buffer.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -365,6 +364,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+repair_design -match_cell_footprint
+repair_timing -setup -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+  -match_cell_footprint
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement

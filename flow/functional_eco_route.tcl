@@ -83,18 +83,20 @@ if {[worst_slack max] < 0 || [worst_slack min] < 0} {
   unset_dont_touch [get_cells $patch_cells]
   set before [net_signatures]
   global_route -start_incremental
-  if {[worst_slack max] < 0} {
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  }
-  if {[worst_slack min] < 0} {
-    repair_timing -hold -hold_margin 0 -skip_pin_swap
-  }
+  # The cells are locked before the repair too, since hold repair otherwise shifts
+  # neighbours to make room for its buffers.
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  if {[worst_slack max] < 0} {
+    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves
+  }
+  if {[worst_slack min] < 0} {
+    repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_cell_moves
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
