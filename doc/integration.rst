@@ -10,6 +10,29 @@ The measured figures below (clock insertion, hold at the ports, supply drop)
 are those of release 1.0, run 27 (*Release 1.0*), whose layout is the same
 as that of run 22 (*Sign-off at eight lanes*).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the count of clipped bytes (SAT_COUNT at 0x028 and bit 2 of
+IRQ_STATUS and IRQ_ENABLE, *Interface of bev_splat*, sections *Clipped bytes*
+and *Registers*). It was made as a functional ECO on the routed layout of
+release 1.0, which moved no cell of that layout.
+
+What changes for the integrator:
+
+* the register map as above. The ID register is unchanged, so software tells
+  the releases apart by reading 0x028, which answers SLVERR in release 1.0 and
+  OKAY in release 1.1.
+* the Liberty views, the netlist, the SPEF and the GDS. The release 1.1 views
+  are built into ``build/eco/views`` by ``make handoff`` (or ``make
+  eco-handoff``), and the LEF and Liberty are committed in ``views/1.1``.
+
+What does not change: the ports, their pins and pin order, the outline, the
+obstructions, the supply straps and the bump feed points. The release 1.1 LEF
+equals the release 1.0 LEF below its first line. The port budgets, the 15 ps
+hold margin on the FF view and the placement of the two copies below apply to
+both releases.
+
 Hand-off views
 --------------
 

@@ -13,3 +13,17 @@ bev_splat,setup_slack_ns,0.04165
 bev_splat,synth_cells,57382
 bev_splat,timed_endpoints,58150
 bev_splat,wire_length_um,481739
+bev_splat_saturation,bench_lane_throughput,0.6291
+bev_splat_saturation,cell_area_um2,10930.6
+bev_splat_saturation,core_area_um2,26889.2
+bev_splat_saturation,die_area_um2,27696.9
+bev_splat_saturation,excepted_endpoints,4
+bev_splat_saturation,exceptions,4
+bev_splat_saturation,hold_slack_ns,0.006643
+bev_splat_saturation,max_delays_ns,0.4
+bev_splat_saturation,period_ns,0.94118
+bev_splat_saturation,power_mw,64.8924
+bev_splat_saturation,setup_slack_ns,0.039523
+bev_splat_saturation,synth_cells,58363
+bev_splat_saturation,timed_endpoints,58814
+bev_splat_saturation,wire_length_um,493395
