@@ -289,3 +289,23 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,740
      - 17-release
+   * - 28
+     - release 1.1 by functional ECO on release 1.0's routed layout, commit fb342c7
+     - SIGNOFF PASS
+     - +39.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 10,931
+     - 18-saturation-eco
+   * - 29
+     - release 1.1, commit bb2d16e, from a fresh clone, then ``--release``
+     - SIGNOFF PASS for both releases
+     - +39.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 10,931
+     - 18-saturation-eco

@@ -23,7 +23,17 @@ below and the layout picture come from that run (run 27,
 of run 22. SRAM timing, power and drop rest on the kit's typical-only SRAM
 view and an assumed 4 mW per SRAM, so those figures are estimates.
 
+**Release 1.1: SIGNOFF PASS for both releases.** Release 1.1 adds a count of
+clipped bytes for each pass (SAT_COUNT, IRQ bit 2) as a functional ECO on the
+routed layout of release 1.0, which moved no start cell. `make signoff` on a
+fresh clone of commit bb2d16e with an empty `build/` rebuilt release 1.0
+(final DEF as in run 27) and gave `SIGNOFF PASS bev_splat: 31 passed`, then
+built the ECO, ran the own checks on it, which passed, and gave `SIGNOFF PASS
+bev_splat_saturation: 32 passed` (run 29, `runs/18-saturation-eco.rst`).
+
 ## Targets and results
+
+Release 1.0, run 27 (commit 30490c7):
 
 | Target | Specification | Measured | Judged by |
 |---|---|---|---|
@@ -46,6 +56,22 @@ view and an assumed 4 mW per SRAM, so those figures are estimates.
 | hand-off views | committed LEF and Liberty equal the built ones | equal | sign-off `rebuilt` |
 | power on the workload | | 64.8 mW, 33.1 mW of it in the SRAMs (estimate) | sign-off `power` |
 | clock insertion at the port registers, SS and FF | `axi_clk` within 10 ps of `clk` (plan) | `clk` 313.8 and 188.6 ps, `axi_clk` 312.3 and 184.8 ps | sign-off clock arrivals |
+
+Release 1.1, run 29 (commit bb2d16e), where it differs from release 1.0:
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| core clock at SS | 941.18 ps | setup slack +39.5 ps | sign-off `slack` |
+| hold at FF | no negative slack | +6.6 ps | sign-off `slack` |
+| start layout kept | ports, pins, pin order, outline and placement of every start cell | 0 changes, 158 removed cells listed | sign-off `frozen` |
+| size of the change (goals set from the patched synthesis) | added at most 2,300, removed 400, moved 0, rerouted 4,600 | 1,566, 158, 0, 3,108 | sign-off `goals` |
+| equivalence | routed netlist equal to the patched synthesis | proved, every register | sign-off `equiv` |
+| static drop per rail | at most 3% | VDD 2.08%, VSS 2.12% (estimate) | sign-off `ir` |
+| sustained throughput | at least 0.55 | 0.629 | sign-off `goals` |
+| SLVT share, overflow | 28%, 0 | 3.9%, 0 | own checks |
+| coverage, mutants | 90%; 85% and 70% | 100%, 100%; 97% and 90% | sign-off `coverage`, `mutants` |
+| power on the workload | | 64.9 mW (estimate) | sign-off `power` |
+| planted fault: count from the saturation flag | caught | caught by the `saturation` run | sign-off `faults` |
 
 The locked limits give `cells = 100000` and judge the count against 1.5 times
 that. The figure is a ceiling of twice the planned estimate, so that the
@@ -79,6 +105,18 @@ Not checked:
 * DRC ran on 58 of 288 windows of 10 um.
 * No ATPG was run. The scan shift simulation checks the chains only.
 
+## Release 1.1
+
+Release 1.1 is built by `eco/saturation.patch` (RTL, model and testbench)
+applied to a copy of the sources under `build/eco/src`, a synthesis of that
+copy with the release settings, `scripts/functional_eco.py`, which finds the
+netlist patch against the routed netlist of release 1.0, and the two layout
+stages `flow/functional_eco_place.tcl` and `flow/functional_eco_route.tcl`.
+Its configuration is `signoff/bev_splat_saturation.toml`, and its views are
+committed in `views/1.1`. The register map and what changes for the
+integrator are in `doc/interface.rst` and `doc/integration.rst`; pins,
+outline and supply are those of release 1.0.
+
 ## What is closed and what is open
 
 Closed: the whole sign-off passes, at a release too, inside the locked
@@ -86,7 +124,21 @@ outline, and the hand-off views are built and held to the committed ones. The
 RTL is frozen at eight lanes at commit c4bed36, with the outline above. An RTL
 or outline change needs a reason from a report, a review or a failing test.
 
-Open:
+Release 1.1 closed: both releases pass sign-off from a fresh clone, the ECO
+moved no start cell, and its routed netlist is proved equal to the patched
+synthesis (sign-off) and the patched RTL (own check).
+
+Release 1.1 open:
+
+* The ECO's reuse of routed nets rests on simulation over 16,384 patterns.
+  Twice it matched nets that differ in rare cases, and each time sign-off's
+  `equiv` caught it; the final layout is proved, but a future patch may need
+  the same loop.
+* Hold at FF is +6.6 ps against release 1.0's +8.6 ps, and 96 more
+  functional hold buffers were added on the new paths.
+* Its `--release` run is recorded in `runs/18-saturation-eco.rst`.
+
+Release 1.0 open:
 
 * The worst setup path (`u_tile.u_drain.half_sums[79]`, +41.7 ps) loses
   about 30 ps to OCV on the part of its two clock paths that they do not
@@ -136,7 +188,7 @@ Planted faults, each in a copy of the project, by a patch in `tests/faults/`:
 |---|---|
 | `rtl/` | the RTL, one module per file, with wrappers for the SRAM, clock gate and reset synchronizer |
 | `models/` | the simulation model of the SRAM with the LEF's pins |
-| `tb/` | the self-checking testbench (ten runs) |
+| `tb/` | the self-checking testbench (ten runs; eleven with the patch of release 1.1) |
 | `model/` | the bit-exact reference model and the cycle model of the contribution path |
 | `tests/` | the model's tests, the generated replay cases, the four-state reset check and the planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes and for the layout flow |
@@ -146,7 +198,8 @@ Planted faults, each in a copy of the project, by a patch in `tests/faults/`:
 | `tools/` | which tool runs each step, with versions and settings (`tools/README.rst`) |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed hand-off LEF and Liberty views |
+| `views/` | the committed hand-off LEF and Liberty views, those of release 1.1 in `views/1.1` |
+| `eco/` | the patch of release 1.1 and the description of the patched design |
 
 ## Building and testing
 
@@ -157,11 +210,14 @@ stage reruns only when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist |
-| `make signoff` | the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration (lock, design, bench) |
+| `make signoff` | for release 1.0 and then release 1.1, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
 | `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
 | `make handoff` | the layout if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views` |
 | `make handoff-update` | `make handoff`, then the LEF and Liberty copied into `views/` for a commit |
 | `make view-hold-compare` | hold at the ports from the FF view beside sign-off's FF figures |
 | `make sim` | the testbench runs in the simulator |
+| `make eco-layout`, `make eco-checks`, `make eco-signoff` | release 1.1: the patched sources, synthesis, netlist patch and ECO layout, its own checks, and its sign-off |
+| `make eco-handoff-update` | the release 1.1 views, copied into `views/1.1` |
+| `make eco-prove` | the netlist patch proved against the patched RTL before placement |
