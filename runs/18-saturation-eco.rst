@@ -6,7 +6,10 @@ routed layout of release 1.0 as a functional ECO. Run 28 is the development
 run on commit fb342c7, and run 29 is ``make signoff`` on a fresh clone of
 commit bb2d16e with an empty ``build/``, which rebuilt release 1.0 (final DEF
 sha256 b1922fbe..., as in run 27) and then the ECO (final DEF sha256
-d4aa6642..., the same in both runs).
+d4aa6642..., the same in both runs). ``signoff run
+signoff/bev_splat_saturation.toml --release`` on that clone then passed with
+nothing open. A fresh clone of commit 91411d3 with an empty HOME gave ``ci: 8
+passed, 0 failed`` in 9 min 52 s.
 
 .. image:: images/eco-1.1.png
 
@@ -81,6 +84,11 @@ overflow, and the pins keep their order.
    PASS  faults       1 of 1 items passed
    PASS  record       16 of 16 items passed
    SIGNOFF PASS bev_splat: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS bev_splat_saturation: 32 passed; not applicable: antenna, levels
+
+   signoff run signoff/bev_splat_saturation.toml --release, same clone
+   PASS  faults       1 of 1 items passed
+   PASS  record       16 of 16 items passed
    SIGNOFF PASS bev_splat_saturation: 32 passed; not applicable: antenna, levels
 
 Before and after

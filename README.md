@@ -29,7 +29,9 @@ routed layout of release 1.0, which moved no start cell. `make signoff` on a
 fresh clone of commit bb2d16e with an empty `build/` rebuilt release 1.0
 (final DEF as in run 27) and gave `SIGNOFF PASS bev_splat: 31 passed`, then
 built the ECO, ran the own checks on it, which passed, and gave `SIGNOFF PASS
-bev_splat_saturation: 32 passed` (run 29, `runs/18-saturation-eco.rst`).
+bev_splat_saturation: 32 passed`. `signoff run
+signoff/bev_splat_saturation.toml --release` on the same layout passed too,
+with nothing open (run 29, `runs/18-saturation-eco.rst`).
 
 ## Targets and results
 
@@ -136,7 +138,6 @@ Release 1.1 open:
   the same loop.
 * Hold at FF is +6.6 ps against release 1.0's +8.6 ps, and 96 more
   functional hold buffers were added on the new paths.
-* Its `--release` run is recorded in `runs/18-saturation-eco.rst`.
 
 Release 1.0 open:
 
