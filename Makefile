@@ -25,10 +25,15 @@ all: synth
 # the names or contents of the stage's inputs change, so a fresh checkout with
 # new file dates redoes nothing that a restored build/ already holds.
 # Use: $(eval $(call stage_inputs,NAME,FILES))
+# A build of the 1.2 GHz grade sets STAMP_DIR to its own folder and CORE_PERIOD_PS to its
+# period, which then counts as an input too.
+STAMP_DIR ?= build
+grade_settings = $(if $(CORE_PERIOD_PS),CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+
 define stage_inputs
-build/$(1).sha: $(2) FORCE
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); $(if $(grade_settings),echo '$(grade_settings)';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -41,10 +46,10 @@ synth: $(SYNTH_NETLIST)
 
 # The flow SDC reads the functional one from its own folder, so both are
 # copied next to the netlist.
-$(SYNTH_NETLIST): build/synth.sha
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) $(SYNTH_DIR) $(FLOW_SDC) $(TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(grade_settings) $(SYNTH) $(SYNTH_DIR) $(FLOW_SDC) $(TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cp $(FUNC_SDC) $(SYNTH_DIR)/bev_splat_func.sdc
 	cp $(FLOW_SDC) $(SYNTH_SDC)
@@ -60,6 +65,7 @@ $(SYNTH_NETLIST): build/synth.sha
 -include flow/backend.mk
 -include flow/scan.mk
 -include flow/saturation.mk
+-include flow/grade.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,
@@ -100,20 +106,23 @@ sim:
 # FOUR-STATE RESET CHECK
 XCHECK_FILES = tests/xcheck/bev_splat_xcheck_tb.sv $(RTL_FILES) models/fakeregfile_128x64.sv tests/models/icg_model.sv
 
+XCHECK_DIR ?= build/xcheck
+
 xcheck:
-	@mkdir -p build/xcheck
-	$(SIM) $(XCHECK_FILES) --top $(TOP)_xcheck_tb > build/xcheck/xcheck.log 2>&1 \
-	  || { tail -n 20 build/xcheck/xcheck.log; exit 1; }
-	@grep -h "XCHECK" build/xcheck/xcheck.log
-	@grep -q "XCHECK PASS" build/xcheck/xcheck.log
+	@mkdir -p $(XCHECK_DIR)
+	$(SIM) $(XCHECK_FILES) --top $(TOP)_xcheck_tb > $(XCHECK_DIR)/xcheck.log 2>&1 \
+	  || { tail -n 20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep -h "XCHECK" $(XCHECK_DIR)/xcheck.log
+	@grep -q "XCHECK PASS" $(XCHECK_DIR)/xcheck.log
 
 # EQUIVALENCE
 # The netlist is proved against the RTL with the hints of the synthesis that
 # produced it, so EQUIV_NETLIST must come from the current $(SYNTH_NETLIST).
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
+EQUIV_WORK ?= build/equiv
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
-	$(EQUIV) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --work build/equiv $(RTL_FILES)
+	$(EQUIV) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages --work $(EQUIV_WORK) $(RTL_FILES)
 
 # SIGN-OFF
 EARLY_INPUT ?= $(PLACED_DEF)
@@ -147,7 +156,7 @@ $(eval $(call stage_inputs,extract,$(LAYOUT_DIR)/final.def $(SIGNOFF_CONFIG)))
 
 extract: $(EXTRACT_DIR)/parasitics/SS.spef
 
-$(EXTRACT_DIR)/parasitics/SS.spef: build/extract.sha $(MACRO_VIEW)
+$(EXTRACT_DIR)/parasitics/SS.spef: $(STAMP_DIR)/extract.sha $(MACRO_VIEW)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(EXTRACT_DIR)
 	@test -s $@
 

@@ -1,5 +1,11 @@
 # CLOCKS
-set core_period 941.18
+# The core period in ps is 941.18 (1.0625 GHz) for releases 1.0 and 1.1. The 1.2 GHz grade
+# gives its own in CORE_PERIOD_PS, from the flow's environment or sign-off's mode variables.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 941.18
+}
 set axi_period [expr {2 * $core_period}]
 
 create_clock -name clk -period $core_period [get_ports clk]

@@ -21,7 +21,7 @@ layout_environment := \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
   PIN_ORDER=$(abspath $(PIN_ORDER)) \
   MACRO_LEF=$(MACRO_LEF) \
-  MACRO_LIB=$(MACRO_LIB)
+  MACRO_LIB=$(MACRO_LIB)$(if $(grade_settings), $(grade_settings))
 
 # STAGES
 # Each stage is redone when the hash of its inputs changes. The stamp is
@@ -85,6 +85,8 @@ $(LAYOUT_DIR)/8_detail_place_units.png: $(PLACED_DEF) $(LAYOUT_DIR)/8_detail_pla
 	  --units $(LAYOUT_DIR)/8_detail_place_units.txt --out $@
 
 # FLOORPLAN AND SCAN CHECK
+# Releases 1.0 and 1.1 start at 46% utilization. The 1.2 GHz grade sets UTILIZATION_CEILING,
+# the highest starting utilization at which its global route had no overflow.
 floorplan-check: $(LAYOUT_DIR)/8_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py \
 	  --def $(LAYOUT_DIR)/8_detail_place.def \
@@ -95,7 +97,7 @@ floorplan-check: $(LAYOUT_DIR)/8_detail_place.odb
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --lef $(MACRO_LEF) \
-	  --flow flow
+	  --flow flow $(if $(UTILIZATION_CEILING),--utilization-ceiling $(UTILIZATION_CEILING))
 
 # TARGETS
 layout-floorplan: $(LAYOUT_DIR)/5_power.odb

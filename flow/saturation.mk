@@ -29,7 +29,7 @@ $(eval $(call stage_inputs,eco_src,$(ECO_PATCH_FILE) $(ECO_SOURCES)))
 
 eco-src: $(ECO_SRC)/applied
 
-$(ECO_SRC)/applied: build/eco_src.sha
+$(ECO_SRC)/applied: $(STAMP_DIR)/eco_src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model $(ECO_SRC)/
@@ -48,7 +48,7 @@ $(eval $(call stage_inputs,eco_synth,$(ECO_RTL) $(FLOW_SDC) $(FUNC_SDC) tools/sy
 
 eco-synth: $(ECO_SYNTH_DIR)/bev_splat.v
 
-$(ECO_SYNTH_DIR)/bev_splat.v: build/eco_synth.sha $(ECO_SRC)/applied
+$(ECO_SYNTH_DIR)/bev_splat.v: $(STAMP_DIR)/eco_synth.sha $(ECO_SRC)/applied
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTH) $(ECO_SYNTH_DIR) $(FLOW_SDC) $(TOP) $(ECO_RTL) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
@@ -61,11 +61,11 @@ $(ECO_SYNTH_DIR)/bev_splat.v: build/eco_synth.sha $(ECO_SRC)/applied
 # Found from the routed netlist of release 1.0 and the new synthesis, and proved equal to
 # the patched RTL before any cell is placed.
 ECO_LIBERTY = "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*" "$(MACRO_LIB)"
-$(eval $(call stage_inputs,eco_netlist,build/eco_synth.sha $(RELEASE_DIR)/final.v scripts/functional_eco.py))
+$(eval $(call stage_inputs,eco_netlist,$(STAMP_DIR)/eco_synth.sha $(RELEASE_DIR)/final.v scripts/functional_eco.py))
 
 eco-netlist: $(ECO_NETLIST_DIR)/patch.tcl
 
-$(ECO_NETLIST_DIR)/patch.tcl: build/eco_netlist.sha $(ECO_SYNTH_DIR)/bev_splat.v $(RELEASE_DIR)/final.v
+$(ECO_NETLIST_DIR)/patch.tcl: $(STAMP_DIR)/eco_netlist.sha $(ECO_SYNTH_DIR)/bev_splat.v $(RELEASE_DIR)/final.v
 	@mkdir -p $(ECO_NETLIST_DIR)
 	$(PYTHON) scripts/functional_eco.py --routed $(RELEASE_DIR)/final.v --synth $(ECO_SYNTH_DIR)/bev_splat.v \
 	  --liberty $(ECO_LIBERTY) --patch $@.new --netlist $(ECO_NETLIST_DIR)/patched.v \
@@ -210,7 +210,7 @@ $(eval $(call stage_inputs,eco_extract,$(ECO_DIR)/final.def $(ECO_CONFIG)))
 
 eco-extract: $(ECO_EXTRACT_DIR)/parasitics/SS.spef
 
-$(ECO_EXTRACT_DIR)/parasitics/SS.spef: build/eco_extract.sha $(MACRO_VIEW) $(ECO_SRC)/applied
+$(ECO_EXTRACT_DIR)/parasitics/SS.spef: $(STAMP_DIR)/eco_extract.sha $(MACRO_VIEW) $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only parasitics --out $(ECO_EXTRACT_DIR)
 	@test -s $@
 

@@ -511,6 +511,9 @@ def main():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow scripts")
+    parser.add_argument("--utilization-ceiling", type=float,
+                        help="largest starting utilization in percent, in place of the 46%% target; "
+                             "for a build on the frozen outline whose ceiling a global route set")
     arguments = parser.parse_args()
 
     failures = []
@@ -522,7 +525,11 @@ def main():
 
         start_utilization, core = utilization(start, masters, row_height)
         placed_utilization, placed_core = utilization(placed, masters, row_height)
-        if abs(start_utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
+        if arguments.utilization_ceiling is not None:
+            if start_utilization > arguments.utilization_ceiling:
+                failures.append(f"starting utilization {start_utilization:.2f}%, "
+                                f"ceiling {arguments.utilization_ceiling}%")
+        elif abs(start_utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
             failures.append(f"starting utilization {start_utilization:.2f}%, target {START_UTILIZATION}%")
         if placed_core != core:
             failures.append("the core changed between the floorplan and placement")
