@@ -67,6 +67,16 @@ Placed by neighbours alone, 590 new cells piled up between banks 4 and 5 and
 overflowed 48 tracks. Spread by the global placer, the route ends with no
 overflow, and the pins keep their order.
 
+The map is drawn by ``flow/pictures.py`` from the route guides, not from the
+router's own usage. Each gcell shows the nets whose guides cross its edges,
+over the free tracks of those edges, with each layer's tracks scaled to the
+router's total resource for that layer. A guide covers a whole gcell span
+and is widened around pins and obstructions, so it counts more crossings
+than the wires take, and the capacity beside a macro is a share of the layer
+total rather than the router's own figure for that gcell. Values above 100%
+(152% at the peak over SRAM 5) therefore mark crowded guides. They are not
+overflow, which the router's table gives as 0 for this route.
+
 .. code-block:: text
 
    ECO cells added: 1429 (166 registers), removed: 158
@@ -78,7 +88,6 @@ overflow, and the pins keep their order.
    cells 66806: LVT 21272, RVT 42907, SLVT 2627 (3.9%)
    SCAN PASS (8 chains, 1751 to 1792 flops)
    XCHECK PASS: 408 samples, every control output known
-   eqcheck Verdict: EQUIVALENT (routed ECO netlist against the patched RTL)
    PASS  frozen       6 of 6 items passed
    PASS  goals        6 of 6 items passed
    PASS  faults       1 of 1 items passed
@@ -90,6 +99,10 @@ overflow, and the pins keep their order.
    PASS  faults       1 of 1 items passed
    PASS  record       16 of 16 items passed
    SIGNOFF PASS bev_splat_saturation: 32 passed; not applicable: antenna, levels
+
+The routed ECO netlist was also proved equal to the patched RTL by the
+equivalence check (``make eco-equiv``). Its verdict line is kept with the
+other tool excerpts in Tools, section Log excerpts.
 
 Before and after
 ----------------
