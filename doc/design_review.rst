@@ -294,3 +294,52 @@ three faults of the plan were shown.
        views/1.1, with ``[[rebuilt]]`` entries in the ECO's configuration
        alone.
      - sign-off ``rebuilt`` of both configurations
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade was reviewed against the requirements, its own
+budgets recomputed at 833.33 ps and the released design's plan, constraints
+and run records. Three faults of the plan were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The frozen outline would fail the 46% starting-utilization check,
+       since the function of release 1.1 and a faster synthesis were
+       expected to start at 48 to 49%.
+     - serious
+     - The outline is frozen, not the utilization. The grade's starting
+       utilization is measured on the frozen outline, its ceiling is set from
+       a global route there with no overflow, and the floorplan check takes
+       the ceiling as a parameter. Releases 1.0 and 1.1 keep 46%.
+     - runs/19-speed-grade, ``make grade-floorplan-check``,
+       ``make grade-groute``
+   * - G2
+     - The drain's half-row sums were to be closed by sharing clock path
+       between the gated launch and capture, which release 1.0's own trials
+       had refuted. About 30 ps of their clock offset is OCV on unshared
+       branches, above the 25 ps skew allowance.
+     - serious
+     - The half sums get a logic fix first, in synthesis at the grade's
+       period and then in RTL if needed. Clock sharing is a trial judged
+       against the hold buffers it costs, and paths between gate branches
+       carry 31 ps of skew in the budget.
+     - runs/19-speed-grade (half sums and count at placement and routed,
+       hold buffers against release 1.1)
+   * - G3
+     - The list of failing paths came from release 1.0's five worst
+       endpoints and left out the 215.7 ps that paths captured on
+       ``axi_clk`` lose.
+     - moderate
+     - Release 1.1's routed database is timed at SS under the grade's clocks
+       first, every negative endpoint is listed by class and capture clock,
+       and the fixes are ordered from that list.
+     - runs/19-speed-grade, ``make grade-timing-list-1.1``

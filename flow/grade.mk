@@ -15,10 +15,10 @@ GRADE_EXTRACT   := build/signoff/extract_1200
 GRADE_COMMITTED_VIEWS := views/1.2
 
 # STARTING UTILIZATION
-# The outline is frozen, so the grade's larger synthesis starts above release 1.0's 46%. The
-# ceiling is the highest starting utilization at which a global route of the grade on the
-# frozen outline had no overflow; the record of the grade's runs gives that route.
-GRADE_UTILIZATION_CEILING := 50.0
+# The outline is frozen, not the utilization. The grade's synthesis starts at 46.60% on the
+# frozen outline, and its global route there had no overflow. The ceiling is that figure
+# rounded up to the next tenth, so the check fails on any growth that no route has cleared.
+GRADE_UTILIZATION_CEILING := 46.7
 
 GRADE_MAKE = $(MAKE) STAMP_DIR=$(GRADE_DIR) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   RTL_FILES='$(GRADE_RTL)' SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_DIR)/layout \
@@ -115,7 +115,7 @@ grade-ci: views
 # routed layout with the router's extraction.
 define timing_list
 	@mkdir -p $(dir $(3))
-	@CORE_PERIOD_PS=$(GRADE_PERIOD_PS) DESIGN=$(abspath $(1)) SPEF=$(abspath $(2)) REPORT=$(abspath $(3)) \
+	@CORE_PERIOD_PS=$(GRADE_PERIOD_PS) DESIGN=$(abspath $(1)) SPEF=$(if $(filter placement,$(2)),placement,$(abspath $(2))) REPORT=$(abspath $(3)) $(if $(SLACK_MAX),SLACK_MAX=$(SLACK_MAX)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIB=$(abspath $(MACRO_VIEW)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
 	  $(PNR) -log $(basename $(3)).log scripts/timing_list.tcl > /dev/null \
 	  || { tail -n 20 $(basename $(3)).log; exit 1; }
@@ -131,3 +131,27 @@ grade-timing-list: views
 	$(call timing_list,$(GRADE_DIR)/layout/final.odb,$(GRADE_DIR)/layout/final.spef,$(GRADE_DIR)/timing/final.tsv,The grade's routed layout at SS with the router's extraction)
 
 .PHONY: grade-timing-list-1.1 grade-timing-list grade-view-hold-compare
+
+# PLANTED FAULTS
+# Targets that the faults of the grade's sign-off configuration build and run: the RTL
+# faults reach the grade through its copy of the sources, the synchronizer fault is read
+# from the netlist of the DEF after the power grid, and the pin and scan faults from the
+# placed design.
+grade-layout-floorplan: grade-synth
+	$(GRADE_MAKE) layout-floorplan
+
+grade-placed-db: grade-synth
+	$(GRADE_MAKE) $(GRADE_DIR)/layout/8_detail_place.odb $(GRADE_DIR)/layout/8_detail_place.v
+
+grade-floorplan-check:
+	$(GRADE_MAKE) floorplan-check
+
+grade-scan-shift-placed:
+	$(GRADE_MAKE) scan-shift SCAN_NETLIST=$(GRADE_DIR)/layout/8_detail_place.v
+
+.PHONY: grade-layout-floorplan grade-placed-db grade-floorplan-check grade-scan-shift-placed
+
+grade-timing-list-placed: views
+	$(call timing_list,$(GRADE_DIR)/layout/8_detail_place.odb,placement,$(GRADE_DIR)/timing/placed.tsv,The grade at placement with ideal clocks and estimated wires)
+
+.PHONY: grade-timing-list-placed

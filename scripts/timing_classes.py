@@ -31,6 +31,17 @@ CLASSES = [
     ("scan link", lambda s, e, lc, cc: e.endswith("/SI")),
 ]
 
+# Endpoints of no class above go by their unit; one in no unit has no class.
+UNITS = [
+    (r"^u_input\.", "input"),
+    (r"^u_multiply\.", "multiplier"),
+    (r"^u_checksum\.", "checksum"),
+    (r"^u_scatter\.", "scatter"),
+    (r"^u_tile\.g_bank\[\d+\]", "bank"),
+    (r"^u_tile\.u_drain\.", "drain"),
+    (r"^u_csr\.|^u_pass_control\.|^u_core_reset\.|^u_axi_reset\.", "control"),
+]
+
 
 def short(pin):
     """The register or cell name without the synthesis suffix."""
@@ -41,6 +52,9 @@ def classify(start, end, launch, capture):
     for name, test in CLASSES:
         if test(start, end, launch, capture):
             return name
+    for pattern, unit in UNITS:
+        if re.match(pattern, end):
+            return f"{unit}, other registers"
     return None
 
 
@@ -83,10 +97,14 @@ def main():
     for line in header:
         if line.startswith("# clock"):
             print(line[2:])
-    print(f"{len(rows)} endpoints below zero\n")
+    limit = [line.split()[2] for line in header if line.startswith("# slack_max")]
+    if not limit:
+        print("FAIL the timing list gives no slack limit")
+        return 2
+    print(f"{len(rows)} setup endpoints below {limit[0]} ps\n")
     order = sorted(groups, key=lambda key: min(row[0] for row in groups[key]))
     width = max([len(name) for name, _ in order] + [5])
-    print(f"{'class':<{width}}  capture  count  worst ps  total ps")
+    print(f"{'class':<{width}}  capture  count  worst ps    sum ps")
     for key in order:
         slacks = [row[0] for row in groups[key]]
         print(f"{key[0]:<{width}}  {key[1]:<7}  {len(slacks):5d}  {min(slacks):8.1f}  {sum(slacks):8.1f}")

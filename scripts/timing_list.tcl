@@ -1,14 +1,15 @@
 # TIMING LIST
-# Reads DESIGN (.odb) with SPEF at SS, times the functional mode under FUNC_SDC at the period
+# Reads DESIGN (.odb) with SPEF at SS (or, with SPEF=placement, with ideal clocks and wires
+# estimated from the placement), times the functional mode under FUNC_SDC at the period
 # that CORE_PERIOD_PS gives, as sign-off does (propagated clocks, one corner loaded), and
 # writes REPORT, one line for each setup endpoint whose slack is below SLACK_MAX ps (default 0):
 # slack, launch clock, capture clock, startpoint, endpoint, the data arrival at the end, the
-# arrival at the startpoint (its clock arrival for a register) and the required time, in ps,
-# tab-separated. It fails on an input that it cannot read.
+# arrival at the startpoint pin and the required time, in ps, tab-separated. It fails on an input that it cannot read.
 foreach name {DESIGN SPEF REPORT PLATFORM_DIR MACRO_LIB FUNC_SDC} {
   if {![info exists ::env($name)]} { error "timing_list: $name is not set" }
 }
-foreach name {DESIGN SPEF MACRO_LIB FUNC_SDC} {
+set placed [expr {$::env(SPEF) eq "placement"}]
+foreach name [expr {$placed ? {DESIGN MACRO_LIB FUNC_SDC} : {DESIGN SPEF MACRO_LIB FUNC_SDC}}] {
   if {![file readable $::env($name)]} { error "timing_list: cannot read $::env($name)" }
 }
 set slack_max 0.0
@@ -21,16 +22,27 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $::env(MACRO_LIB)
 read_db $::env(DESIGN)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+
+# A placed design has no tree yet, so its clocks stay ideal and its wires are estimated as
+# the placement stages estimate them.
+if {$placed} {
+  read_sdc $::env(FUNC_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+}
 
 # Clock periods as read, so that the report shows which period was timed.
 set out [open $::env(REPORT) w]
 foreach clock [all_clocks] {
   puts $out [format "# clock %s period %.2f ps" [get_name $clock] [get_property $clock period]]
 }
+puts $out "# slack_max $slack_max ps"
 puts $out "# slack_ps\tlaunch\tcapture\tstartpoint\tendpoint\tarrival_ps\tstart_arrival_ps\trequired_ps"
 
 set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]

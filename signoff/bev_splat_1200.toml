@@ -69,3 +69,48 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "reset pins change at any time and enter only two-flop synchronizers"
+
+# PLANTED FAULTS
+# Those of releases 1.0 and 1.1 that apply to a new layout. The RTL faults reach the grade
+# through its copy of the sources, which make grade-src takes from release 1.1's patched
+# copy.
+[[fault]]
+patch = "tests/faults/bank_forward_removed.patch"
+build = "make grade-src"
+fails = "bench:run/test=forward"
+
+[[fault]]
+patch = "tests/faults/drain_sum_after_shift.patch"
+build = "make grade-src"
+fails = "bench:run/test=checksum"
+
+[[fault]]
+patch = "tests/faults/product_ties_away.patch"
+build = "make grade-src"
+fails = "bench:run/test=random"
+
+[[fault]]
+patch = "tests/faults/saturation_count_from_flag.patch"
+build = "make grade-src"
+fails = "bench:run/test=saturation"
+
+# The crossings check reads only the netlist of the DEF, so the DEF written
+# after the power grid stands in for the final one and no placement is run.
+[[fault]]
+patch = "tests/faults/reset_sync_one_flop.patch"
+build = "make grade-layout-floorplan && cp build/grade/layout/5_power.def build/grade/layout/final.def"
+fails = "crossings:synchroniser/rst_n"
+
+[[fault]]
+patch = "tests/faults/pin_order_swapped.patch"
+build = "make grade-placed-db"
+command = "make grade-floorplan-check"
+says = "FAIL pins out of order"
+release = true
+
+[[fault]]
+patch = "tests/faults/scan_link_skipped.patch"
+build = "make grade-placed-db"
+command = "make grade-scan-shift-placed"
+says = "structure FAILED (no path from net scan_lockup_net"
+release = true
