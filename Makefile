@@ -174,7 +174,7 @@ handoff-views:
 	  case $$corner in ss) spef=$(abspath $(HANDOFF_SPEF_SS));; ff) spef=$(abspath $(HANDOFF_SPEF_FF));; esac; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_THREADS=4 \
 	  FUNC_SDC=$(abspath $(FUNC_SDC)) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CORNER=$$corner \
-	  VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SPEF=$$spef \
+	  VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SPEF=$$spef $(grade_settings) \
 	  $(PNR) -log $(HANDOFF_LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
 	  || { tail -n 20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
 	done
@@ -201,7 +201,7 @@ view-hold-compare:
 	@mkdir -p $(dir $(VIEW_HOLD_REPORT))
 	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CORNER=ff \
 	  VIEW_LIB=$(abspath $(VIEW_HOLD_LIB)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
-	  SIGNOFF_TIMING=$(abspath $(VIEW_HOLD_SIGNOFF)) VIEW_HOLD_REPORT=$(abspath $(VIEW_HOLD_REPORT)) \
+	  SIGNOFF_TIMING=$(abspath $(VIEW_HOLD_SIGNOFF)) VIEW_HOLD_REPORT=$(abspath $(VIEW_HOLD_REPORT)) $(grade_settings) \
 	  $(PNR) -log $(basename $(VIEW_HOLD_REPORT)).log scripts/view_hold_compare.tcl > /dev/null \
 	  || { tail -n 20 $(basename $(VIEW_HOLD_REPORT)).log; exit 1; }
 	@cat $(VIEW_HOLD_REPORT)

@@ -59,6 +59,15 @@ set handle [open $::env(FUNC_SDC)]
 set text [read $handle]
 close $handle
 regsub -all -line {^set_driving_cell .*$} $text {} text
+
+# A grade's period is written into the view's SDC, which the integrator reads without the
+# flow's environment.
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set first [string first "if \{\[info exists ::env(CORE_PERIOD_PS)\]" $text]
+  set last [string first "\n\}\n" $text $first]
+  if {$first < 0 || $last < 0} { error "views: no period block in $::env(FUNC_SDC)" }
+  set text [string replace $text $first [expr {$last + 2}] "set core_period $::env(CORE_PERIOD_PS)\n"]
+}
 set view_sdc $views/bev_splat_views.sdc
 set handle [open $view_sdc w]
 puts -nonewline $handle $text
