@@ -111,8 +111,8 @@ grade-ci: views
 # TIMING LIST
 # Every negative setup endpoint at SS under the grade's clocks, sorted by class and capture
 # clock. grade-timing-list-1.1 times release 1.1's routed database with its sign-off
-# extraction, which orders the grade's fixes; grade-timing-list times the grade's own
-# routed layout with the router's extraction.
+# extraction, which orders the grade's fixes. grade-timing-list does the same on the
+# grade's routed layout, and grade-timing-list-placed on its placement.
 define timing_list
 	@mkdir -p $(dir $(3))
 	@CORE_PERIOD_PS=$(GRADE_PERIOD_PS) DESIGN=$(abspath $(1)) SPEF=$(if $(filter placement,$(2)),placement,$(abspath $(2))) REPORT=$(abspath $(3)) $(if $(SLACK_MAX),SLACK_MAX=$(SLACK_MAX)) \
@@ -127,8 +127,8 @@ grade-timing-list-1.1: views
 	$(MAKE) eco-extract
 	$(call timing_list,$(ECO_DIR)/final.odb,$(ECO_EXTRACT_DIR)/parasitics/SS.spef,$(GRADE_DIR)/timing/release_1.1.tsv,Release 1.1 routed (run 29) at SS under the grade's clocks)
 
-grade-timing-list: views
-	$(call timing_list,$(GRADE_DIR)/layout/final.odb,$(GRADE_DIR)/layout/final.spef,$(GRADE_DIR)/timing/final.tsv,The grade's routed layout at SS with the router's extraction)
+grade-timing-list: grade-extract
+	$(call timing_list,$(GRADE_DIR)/layout/final.odb,$(GRADE_EXTRACT)/parasitics/SS.spef,$(GRADE_DIR)/timing/final.tsv,The grade's routed layout at SS with its sign-off extraction)
 
 .PHONY: grade-timing-list-1.1 grade-timing-list grade-view-hold-compare
 
