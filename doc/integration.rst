@@ -8,7 +8,8 @@ the two copies, the clocks and resets, the port budgets and the supply.
 
 The measured figures below (clock insertion, hold at the ports, supply drop)
 are those of release 1.0, run 27 (*Release 1.0*), whose layout is the same
-as that of run 22 (*Sign-off at eight lanes*).
+as that of run 22 (*Sign-off at eight lanes*). Those of release 1.2 are given
+in its own section and come from run 30.
 
 Release 1.1
 -----------
@@ -32,6 +33,55 @@ obstructions, the supply straps and the bump feed points. The release 1.1 LEF
 equals the release 1.0 LEF below its first line. The port budgets, the 15 ps
 hold margin on the FF view and the placement of the two copies below apply to
 both releases.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.2 GHz grade of ``bev_splat``: the function of release
+1.1, laid out anew and closed at a core period of 833.33 ps, with
+``axi_clk`` at 1666.67 ps. The integrator chooses between the grades by
+their Liberty alone.
+
+What is the same as in releases 1.0 and 1.1: the ports, their pins, layers
+and pin order, the outline, the obstructions, the supply straps and the bump
+feed points. The grade's LEF equals release 1.0's below its first line, and
+the register map is that of release 1.1. The port budgets keep their
+absolute values (400 ps for ``up_``, 450 ps for ``dr_``, 850 ps for AXI4-Lite
+and ``irq``), so the neighbours' wiring needs no change.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - clocks, ``clk`` and ``axi_clk``
+     - 941.18 and 1882.35 ps
+     - 833.33 and 1666.67 ps
+   * - Liberty views
+     - ``views/1.1``
+     - ``views/1.2``
+   * - mean clock insertion at the port registers, ``clk`` at SS and FF
+     - 315.0 and 189.3 ps
+     - 274.6 and 165.7 ps
+   * - the same for ``axi_clk``
+     - 312.6 and 184.9 ps
+     - 273.4 and 161.6 ps
+   * - FF view against sign-off, hold at the ports
+     - 9 to 14 ps more at the inputs, 11 to 14 ps less at the outputs (release 1.0)
+     - 9.5 to 12.6 ps more at the inputs, 10.0 to 12.8 ps less at the outputs
+   * - power on the workload (estimate)
+     - 64.9 mW
+     - POWER_12
+   * - SRAM power in the power figure and the drop (estimate)
+     - 4 mW each
+     - 4.52 mW each
+
+The 15 ps hold margin on the FF view covers the grade too. The grade's views
+are built into ``build/grade/views`` by ``make handoff`` (or ``make
+grade-handoff``), and its SDC there states the grade's period.
 
 Hand-off views
 --------------

@@ -95,8 +95,10 @@ grade-view-hold-compare:
 	$(GRADE_MAKE) view-hold-compare
 
 # SIGN-OFF OF RELEASE 1.2
+# The frozen check compares the grade's footprint with release 1.0's final DEF.
 grade-signoff: views
 	@status=0; \
+	$(MAKE) $(RELEASE_DIR)/final.def || status=1; \
 	$(MAKE) grade-final || status=1; \
 	$(MAKE) grade-checks || status=1; \
 	{ $(MAKE) grade-extract && $(MAKE) grade-handoff-views; } || status=1; \

@@ -13,6 +13,20 @@ bev_splat,setup_slack_ns,0.04165
 bev_splat,synth_cells,57382
 bev_splat,timed_endpoints,58150
 bev_splat,wire_length_um,481739
+bev_splat_1200,bench_lane_throughput,0.6291
+bev_splat_1200,cell_area_um2,11007.4
+bev_splat_1200,core_area_um2,26889.2
+bev_splat_1200,die_area_um2,27696.9
+bev_splat_1200,excepted_endpoints,4
+bev_splat_1200,exceptions,4
+bev_splat_1200,hold_slack_ns,0.007458
+bev_splat_1200,max_delays_ns,0.4
+bev_splat_1200,period_ns,0.83333
+bev_splat_1200,power_mw,73.5515
+bev_splat_1200,setup_slack_ns,0.030346
+bev_splat_1200,synth_cells,58060
+bev_splat_1200,timed_endpoints,58816
+bev_splat_1200,wire_length_um,509786
 bev_splat_saturation,bench_lane_throughput,0.6291
 bev_splat_saturation,cell_area_um2,10930.6
 bev_splat_saturation,core_area_um2,26889.2

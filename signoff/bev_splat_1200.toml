@@ -28,6 +28,14 @@ modes = ["func"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# THE FOOTPRINT OF RELEASE 1.0
+# The layout is new, but its outline, ports, pins and pin order are release 1.0's, so that
+# the integrator can exchange the two macros by their Liberty alone.
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade keeps release 1.0's footprint, and only synthesis, placement, clock tree and routing are new"
+
 # HAND-OFF VIEWS OF RELEASE 1.2
 # make grade-handoff-views writes the built views before the run, and make
 # grade-handoff-update copies them into views/1.2.
