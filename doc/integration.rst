@@ -74,7 +74,7 @@ What differs:
      - 9.5 to 12.6 ps more at the inputs, 10.0 to 12.8 ps less at the outputs
    * - power on the workload (estimate)
      - 64.9 mW
-     - POWER_12
+     - 73.6 mW
    * - SRAM power in the power figure and the drop (estimate)
      - 4 mW each
      - 4.52 mW each

@@ -309,3 +309,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,931
      - 18-saturation-eco
+   * - 30
+     - release 1.2, the 1.2 GHz grade with release 1.1's function, new layout at 833.33 ps, commit 6d66784
+     - SIGNOFF PASS
+     - +30.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 11,007
+     - 19-speed-grade
