@@ -78,6 +78,9 @@ What differs:
    * - SRAM power in the power figure and the drop (estimate)
      - 4 mW each
      - 4.52 mW each
+   * - static drop, VDD and VSS (estimate)
+     - 2.08% and 2.12%
+     - 2.37% and 2.41%
 
 The 15 ps hold margin on the FF view covers the grade too. The grade's views
 are built into ``build/grade/views`` by ``make handoff`` (or ``make
