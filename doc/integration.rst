@@ -9,7 +9,7 @@ the two copies, the clocks and resets, the port budgets and the supply.
 The measured figures below (clock insertion, hold at the ports, supply drop)
 are those of release 1.0, run 27 (*Release 1.0*), whose layout is the same
 as that of run 22 (*Sign-off at eight lanes*). Those of release 1.2 are given
-in its own section and come from run 30.
+in its own section and come from runs 30 and 31, which agree.
 
 Release 1.1
 -----------

@@ -319,3 +319,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 11,007
      - 19-speed-grade
+   * - 31
+     - release 1.2, commit e1eb804, from a fresh clone with all three releases, then ``--release``
+     - SIGNOFF PASS for all three releases, release
+     - +30.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 11,007
+     - 19-speed-grade

@@ -7,7 +7,8 @@ feature by its weight, rounds the product to Q7.4 and adds it into its cell.
 At the end of a pass the tile is drained eight cells a cycle as saturated
 INT8 on a 256-bit stream, and per-camera checksums are compared with the
 drained sums. The block is one flat ASAP7 macro with eight
-`fakeregfile_128x64` SRAMs, closed at 1.0625 GHz at SS with 5% OCV.
+`fakeregfile_128x64` SRAMs, closed at 1.0625 GHz at SS with 5% OCV, and at
+1.2 GHz in the faster grade of release 1.2.
 
 ![Layout](runs/images/layout.png)
 
@@ -32,6 +33,17 @@ built the ECO, ran the own checks on it, which passed, and gave `SIGNOFF PASS
 bev_splat_saturation: 32 passed`. `signoff run
 signoff/bev_splat_saturation.toml --release` on the same layout passed too,
 with nothing open (run 29, `runs/18-saturation-eco.rst`).
+
+**Release 1.2: the 1.2 GHz grade, SIGNOFF PASS.** Release 1.2 is a second
+speed grade with the function of release 1.1, laid out anew on release 1.0's
+outline and pins and closed at a core period of 833.33 ps (`axi_clk` 1666.67
+ps). `make signoff` on a fresh clone of commit e1eb804 with an empty
+`build/` rebuilt releases 1.0 and 1.1 to their earlier final DEFs and gave
+`SIGNOFF PASS` for both, then built the grade, ran the own checks on it,
+which passed, and gave `SIGNOFF PASS bev_splat_1200: 32 passed`. `signoff
+run signoff/bev_splat_1200.toml --release` on the same layout passed with
+nothing open (run 31, `runs/19-speed-grade.rst`). Its figures equal those of
+the development run 30 on commit 6d66784.
 
 ## Targets and results
 
@@ -74,6 +86,27 @@ Release 1.1, run 29 (commit bb2d16e), where it differs from release 1.0:
 | coverage, mutants | 90%; 85% and 70% | 100%, 100%; 97% and 90% | sign-off `coverage`, `mutants` |
 | power on the workload | | 64.9 mW (estimate) | sign-off `power` |
 | planted fault: count from the saturation flag | caught | caught by the `saturation` run | sign-off `faults` |
+
+Release 1.2, run 31 (commit e1eb804), where it differs from release 1.1:
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 833.33 ps (1.2 GHz), `axi_clk` 1666.67 ps | setup slack +30.3 ps | sign-off `slack` |
+| hold at SS and FF | no negative slack | +7.5 ps | sign-off `slack` |
+| port budgets | release 1.0's in absolute ps | met | sign-off `sdc`, `slack` |
+| footprint | release 1.0's outline, ports, pins and pin order; LEF equal below its first line | 4 of 4 kept; LEF equal | sign-off `frozen`, `rebuilt` |
+| SLVT share | at most 28% of cells | 5.9% | own check `check_slvt.py` |
+| static drop per rail, 4.52 mW per SRAM | at most 3% | VDD 2.37%, VSS 2.41% (estimate) | sign-off `ir` |
+| global-route overflow, pin order unchanged | 0 | 0, 583 pins in the recorded order | own check `check_overflow_pins.py` |
+| starting utilization | measured on the frozen outline, ceiling from a route with no overflow | 46.60%, ceiling 46.7% | own check `check_floorplan.py` |
+| clock-pin slew, every corner and mode | at most 60 ps at TT | 28.9 ps | sign-off `clocks` |
+| sustained throughput, bit-exact | at least 0.55 | 0.629 | sign-off `goals` |
+| size | | 58,060 synthesized, 57,855 logic, 67,459 placed cells | sign-off `size`, `placement` |
+| coverage, mutants | 90%; 85% and 70% | 100%, 100%; 97% and 90% | sign-off `coverage`, `mutants` |
+| planted faults | each caught | 7 of 7, 2 of them at a release | sign-off `faults` |
+| hold buffers | counted against release 1.1 | 1,912 (release 1.1: 2,363) | own report `count_hold_buffers.tcl` |
+| power on the workload | | 73.6 mW, 37.3 mW of it in the SRAMs (estimate) | sign-off `power` |
+| clock insertion at the port registers, SS and FF | | `clk` 274.6 and 165.7 ps, `axi_clk` 273.4 and 161.6 ps | sign-off clock arrivals |
 
 The locked limits give `cells = 100000` and judge the count against 1.5 times
 that. The figure is a ceiling of twice the planned estimate, so that the
@@ -119,12 +152,42 @@ committed in `views/1.1`. The register map and what changes for the
 integrator are in `doc/interface.rst` and `doc/integration.rst`; pins,
 outline and supply are those of release 1.0.
 
+## Release 1.2
+
+Release 1.2 builds in `build/grade` from a copy of release 1.1's patched
+sources (`make grade-src`), with the grade's own RTL patch on top where there
+is one (`grade/rtl.patch`; none was needed). Every stage runs through the same
+rules, constraints and scripts as release 1.0, with the period given as
+`CORE_PERIOD_PS` and the floorplan check's utilization ceiling as the grade's
+only parameters (`flow/grade.mk`). Its design description is
+`grade/design.json`, its configuration `signoff/bev_splat_1200.toml`, and its
+views are committed in `views/1.2`. Releases 1.0 and 1.1 still rebuild to
+their final DEFs byte for byte. How to choose the grade, and what differs for
+the integrator, is in `doc/integration.rst`.
+
 ## What is closed and what is open
 
 Closed: the whole sign-off passes, at a release too, inside the locked
 outline, and the hand-off views are built and held to the committed ones. The
 RTL is frozen at eight lanes at commit c4bed36, with the outline above. An RTL
 or outline change needs a reason from a report, a review or a failing test.
+
+Release 1.2 closed: all three releases pass sign-off from one fresh clone,
+the grade at a release too. The grade keeps release 1.0's footprint (sign-off
+`frozen`, LEF equal), runs the locked bench of release 1.1 unchanged at
+833.33 ps, and needed no RTL change.
+
+Release 1.2 open:
+
+* The `rtl` check left 69 of 44,005 checksum compare points to random
+  cycles, as in release 1.1. Sign-off's `equiv` proves the routed netlist
+  against the grade's synthesis, and the own equivalence check proves it
+  against the RTL.
+* The half-row sums close at +43 ps with clock to data of 725 ps, not the
+  plan's 670 ps; no RTL change or clock sharing was needed or tried.
+* The FF view reads 9.5 to 12.6 ps more hold than sign-off at the inputs, so
+  the 15 ps margin of the integration notes applies to the grade too.
+* The SRAM figures rest on the typical-only view and 4.52 mW per SRAM.
 
 Release 1.1 closed: both releases pass sign-off from a fresh clone, the ECO
 moved no start cell, and its routed netlist is proved equal to the patched
@@ -183,6 +246,10 @@ Planted faults, each in a copy of the project, by a patch in `tests/faults/`:
 | two ports of the south order swapped in the pin script (release only) | own floorplan check |
 | the scan link through the lockup latch skipped in the stitching (release only) | own scan shift simulation |
 
+Release 1.1's configuration adds the count taken from the drain's saturation
+flag, caught by the `saturation` run. The grade's configuration carries all
+seven, built on the grade's sources and layout.
+
 ## Repository
 
 | Folder | Contents |
@@ -199,8 +266,9 @@ Planted faults, each in a copy of the project, by a patch in `tests/faults/`:
 | `tools/` | which tool runs each step, with versions and settings (`tools/README.rst`) |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed hand-off LEF and Liberty views, those of release 1.1 in `views/1.1` |
+| `views/` | the committed hand-off LEF and Liberty views, those of release 1.1 in `views/1.1` and of release 1.2 in `views/1.2` |
 | `eco/` | the patch of release 1.1 and the description of the patched design |
+| `grade/` | the description of the 1.2 GHz grade |
 
 ## Building and testing
 
@@ -211,14 +279,17 @@ stage reruns only when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration (lock, design, bench) |
-| `make signoff` | for release 1.0 and then release 1.1, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under the 1.2 GHz grade's (lock, design, bench) |
+| `make signoff` | for release 1.0, release 1.1 and release 1.2, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
 | `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
-| `make handoff` | the layout if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views` |
+| `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 and 1.2 into `build/eco/views` and `build/grade/views` |
 | `make handoff-update` | `make handoff`, then the LEF and Liberty copied into `views/` for a commit |
 | `make view-hold-compare` | hold at the ports from the FF view beside sign-off's FF figures |
 | `make sim` | the testbench runs in the simulator |
 | `make eco-layout`, `make eco-checks`, `make eco-signoff` | release 1.1: the patched sources, synthesis, netlist patch and ECO layout, its own checks, and its sign-off |
 | `make eco-handoff-update` | the release 1.1 views, copied into `views/1.1` |
 | `make eco-prove` | the netlist patch proved against the patched RTL before placement |
+| `make grade-final`, `make grade-checks`, `make grade-signoff` | release 1.2: the grade's sources, synthesis and layout, its own checks, and its sign-off |
+| `make grade-handoff-update` | the release 1.2 views, copied into `views/1.2` |
+| `make grade-timing-list-1.1`, `make grade-timing-list` | every setup endpoint below zero (or `SLACK_MAX` ps) at SS under the grade's clocks, by class, for release 1.1's layout and for the grade's |
