@@ -26,9 +26,16 @@ all: synth
 # new file dates redoes nothing that a restored build/ already holds.
 # Use: $(eval $(call stage_inputs,NAME,FILES))
 # A build of the 1.2 GHz grade sets STAMP_DIR to its own folder and CORE_PERIOD_PS to its
-# period, which then counts as an input too.
+# period, which then counts as an input too. The compact outline of release 1.3 sets the
+# layout settings below, which reach only the layout stages.
 STAMP_DIR ?= build
 grade_settings = $(if $(CORE_PERIOD_PS),CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+OUTLINE_FILE ?= flow/outline.tcl
+compact_settings = $(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION)) \
+  $(if $(filter-out flow/outline.tcl,$(OUTLINE_FILE)),OUTLINE_FILE=$(abspath $(OUTLINE_FILE))) \
+  $(if $(SPARE_PITCH),SPARE_PITCH=$(SPARE_PITCH)) \
+  $(if $(END_BANK_STRAPS),END_BANK_STRAPS=$(END_BANK_STRAPS))
+layout_settings = $(strip $(grade_settings) $(compact_settings))
 
 define stage_inputs
 $(STAMP_DIR)/$(1).sha: $(2) FORCE
@@ -66,6 +73,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 -include flow/scan.mk
 -include flow/saturation.mk
 -include flow/grade.mk
+-include flow/compact.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,

@@ -18,7 +18,7 @@ backend_environment = \
   MACRO_LEF=$(MACRO_LEF) \
   MACRO_LIB=$(MACRO_LIB) \
   CTS_ARGS='$(CTS_ARGS)' \
-  PNR_SETTINGS_TCL=$(if $(PNR_SETTINGS_TCL),$(abspath $(PNR_SETTINGS_TCL)))$(if $(grade_settings), $(grade_settings))
+  PNR_SETTINGS_TCL=$(if $(PNR_SETTINGS_TCL),$(abspath $(PNR_SETTINGS_TCL)))$(if $(layout_settings), $(layout_settings))
 
 # Only the ECO reads sign-off's extraction. Kept out of the other stages' settings, so that a
 # sign-off run does not make the layout stages look stale.

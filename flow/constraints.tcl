@@ -12,25 +12,40 @@ read_sdc $constraints
 check_setup -verbose
 set messages [utl::teeStringEnd]
 set untimed {}
-set in_list 0
+set unclocked {}
+set in_list ""
 foreach line [split $messages \n] {
   if {[regexp {not found|does nothing|matches nothing} $line]} {
     lappend failures "constraint: $line"
   }
   if {[regexp {unconstrained endpoint} $line]} {
-    set in_list 1
+    set in_list untimed
     continue
   }
-  if {$in_list && [regexp {^\s+(\S+)$} $line -> pin]} {
+  if {[regexp {unclocked register} $line]} {
+    set in_list unclocked
+    continue
+  }
+  if {$in_list eq "untimed" && [regexp {^\s+(\S+)$} $line -> pin]} {
     if {!($open_scan_inputs && [string match */SI $pin])} {
       lappend untimed $pin
     }
     continue
   }
-  set in_list 0
+  # Spare flops have their clock pin tied off.
+  if {$in_list eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {![string match spare_*/CLK $pin]} {
+      lappend unclocked $pin
+    }
+    continue
+  }
+  set in_list ""
 }
 if {[llength $untimed] > 0} {
   lappend failures "timing: [llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4]"
+}
+if {[llength $unclocked] > 0} {
+  lappend failures "timing: [llength $unclocked] unclocked register pins, such as [lrange $unclocked 0 4]"
 }
 
 if {[llength $failures] > 0} {

@@ -47,7 +47,11 @@ foreach inst [$block getInsts] {
 # side margins take up what the 2:1 die leaves over. The number of rows is
 # chosen so that a macro flush with the core's top has its M4 pins on the
 # 48 nm track grid, which the macro step relies on.
+# The compact outline of release 1.3 plans a higher utilization and keeps its own outline file.
 set utilization 0.46
+if {[info exists ::env(FLOORPLAN_UTILIZATION)]} {
+  set utilization $::env(FLOORPLAN_UTILIZATION)
+}
 set margin 1.08
 set margin_step 0.108
 set tap_distance 25.0
@@ -90,6 +94,9 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # From RTL freeze on, the rows and sites come from the committed outline, so
 # a netlist change can no longer move the die.
 set outline_file [file dirname [info script]]/outline.tcl
+if {[info exists ::env(OUTLINE_FILE)]} {
+  set outline_file $::env(OUTLINE_FILE)
+}
 if {[file exists $outline_file]} {
   source $outline_file
   set rows $frozen_rows

@@ -30,4 +30,8 @@ $crossbar setMaxDensity 50
 global_placement -timing_driven -routability_driven -density 0.6
 odb::dbBlockage_destroy $crossbar
 
+if {[info exists ::env(SPARE_PITCH)]} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 write_db $layout/6_global_place.odb

@@ -21,7 +21,7 @@ layout_environment := \
   FLOW_SDC=$(abspath $(FLOW_SDC)) \
   PIN_ORDER=$(abspath $(PIN_ORDER)) \
   MACRO_LEF=$(MACRO_LEF) \
-  MACRO_LIB=$(MACRO_LIB)$(if $(grade_settings), $(grade_settings))
+  MACRO_LIB=$(MACRO_LIB)$(if $(layout_settings), $(layout_settings))
 
 # STAGES
 # Each stage is redone when the hash of its inputs changes. The stamp is
@@ -46,12 +46,12 @@ $(LAYOUT_DIR)/$(2).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	@cat $(LAYOUT_DIR)/logs/$(1).time
 endef
 
-$(eval $(call layout_stage,floorplan,1_floorplan,$(SYNTH_NETLIST) $(MACRO_LEF) $(MACRO_LIB) flow/outline.tcl))
+$(eval $(call layout_stage,floorplan,1_floorplan,$(SYNTH_NETLIST) $(MACRO_LEF) $(MACRO_LIB) $(wildcard $(OUTLINE_FILE))))
 $(eval $(call layout_stage,scan_swap,2_scan_swap,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,pins,3_pins,$(LAYOUT_DIR)/2_scan_swap.odb $(PIN_ORDER)))
 $(eval $(call layout_stage,macros,4_macros,$(LAYOUT_DIR)/3_pins.odb))
 $(eval $(call layout_stage,power,5_power,$(LAYOUT_DIR)/4_macros.odb))
-$(eval $(call layout_stage,global_place,6_global_place,$(LAYOUT_DIR)/5_power.odb $(FLOW_SDC) $(FUNC_SDC) flow/constraints.tcl flow/units.tcl))
+$(eval $(call layout_stage,global_place,6_global_place,$(LAYOUT_DIR)/5_power.odb $(FLOW_SDC) $(FUNC_SDC) flow/constraints.tcl flow/units.tcl $(if $(SPARE_PITCH),flow/spares.tcl)))
 $(eval $(call layout_stage,scan_stitch,7_scan_stitch,$(LAYOUT_DIR)/6_global_place.odb $(FLOW_SDC) $(FUNC_SDC)))
 $(eval $(call layout_stage,detail_place,8_detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb $(FUNC_SDC) flow/constraints.tcl flow/checks.tcl))
 
@@ -86,7 +86,8 @@ $(LAYOUT_DIR)/8_detail_place_units.png: $(PLACED_DEF) $(LAYOUT_DIR)/8_detail_pla
 
 # FLOORPLAN AND SCAN CHECK
 # Releases 1.0 and 1.1 start at 46% utilization. The 1.2 GHz grade sets UTILIZATION_CEILING,
-# the highest starting utilization at which its global route had no overflow.
+# the highest starting utilization at which its global route had no overflow, and the compact
+# outline sets a floor as well. SPARE_PITCH makes the check count and measure the spare cells.
 floorplan-check: $(LAYOUT_DIR)/8_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py \
 	  --def $(LAYOUT_DIR)/8_detail_place.def \
@@ -97,7 +98,9 @@ floorplan-check: $(LAYOUT_DIR)/8_detail_place.odb
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --lef $(MACRO_LEF) \
-	  --flow flow $(if $(UTILIZATION_CEILING),--utilization-ceiling $(UTILIZATION_CEILING))
+	  --flow flow $(if $(UTILIZATION_CEILING),--utilization-ceiling $(UTILIZATION_CEILING)) \
+	  $(if $(UTILIZATION_FLOOR),--utilization-floor $(UTILIZATION_FLOOR)) \
+	  $(if $(SPARE_PITCH),--spare-groups $(SPARE_GROUPS) --spare-distance $(SPARE_DISTANCE))
 
 # TARGETS
 layout-floorplan: $(LAYOUT_DIR)/5_power.odb

@@ -60,9 +60,10 @@ proc clock_branch {net} {
 }
 
 # SCAN FLOPS
+# Spare flops have their clock tied off and stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [root_port [[$inst findITerm CLK] getNet]]

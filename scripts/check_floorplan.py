@@ -19,6 +19,19 @@ SCAN_ENABLE_FANOUT = 64
 RESET_PORTS = {"rst_n", "axi_rst_n"}
 CLOCK_PORTS = {"clk", "axi_clk"}
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+SPARE_NAME = re.compile(r"^spare_(\d+)_\w+$")
+SPARE_KINDS = [
+    ("inverter", re.compile(r"^INV")),
+    ("buffer", re.compile(r"^BUF")),
+    ("NAND2", re.compile(r"^NAND2")),
+    ("NOR2", re.compile(r"^NOR2")),
+    ("AOI or OAI", re.compile(r"^(AOI|OAI)")),
+    ("XOR2", re.compile(r"^XOR2")),
+    ("scan flop", re.compile(r"^SDFH")),
+    ("TIEHI", re.compile(r"^TIEHI")),
+    ("TIELO", re.compile(r"^TIELO")),
+]
+SITE_SAMPLE = 0.27    # um between sampled points along a row
 
 
 class CheckError(Exception):
@@ -403,7 +416,7 @@ class Netlist:
 def check_scan(design, masters, failures):
     netlist = Netlist(design, masters)
     flops = {name for name, component in design["components"].items()
-             if component["master"].startswith("SDFH")}
+             if component["master"].startswith("SDFH") and not SPARE_NAME.match(name)}
     plain = [name for name, component in design["components"].items()
              if re.match(r"^(DFF|SDFL|ASYNC)", component["master"])]
     if plain:
@@ -504,6 +517,84 @@ def check_scan(design, masters, failures):
     return lengths
 
 
+# SPARE CELLS
+def check_spares(design, masters, expected_groups, largest_distance, failures):
+    netlist = Netlist(design, masters)
+    groups = defaultdict(list)
+    for name in design["components"]:
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match.group(1))].append(name)
+    if len(groups) != expected_groups:
+        failures.append(f"{len(groups)} spare groups, expected {expected_groups}")
+
+    counts = defaultdict(int)
+    area = 0.0
+    centres = []
+    for group, names in sorted(groups.items()):
+        kinds = defaultdict(list)
+        for name in names:
+            component = design["components"][name]
+            master = component["master"]
+            kind = next((kind for kind, pattern in SPARE_KINDS if pattern.match(master)), None)
+            if kind is None:
+                failures.append(f"spare cell {name} ({master}) is of no spare type")
+                continue
+            kinds[kind].append(name)
+            counts[kind] += 1
+            area += masters[master]["width"] * masters[master]["height"]
+            if component["status"] != "FIXED":
+                failures.append(f"spare cell {name} is {component['status']}, not FIXED")
+        missing = [kind for kind, pattern in SPARE_KINDS if not kinds[kind]]
+        if missing:
+            failures.append(f"spare group {group} has no {', '.join(missing)}")
+        if len(kinds["TIEHI"]) > 1 or len(kinds["TIELO"]) > 1:
+            failures.append(f"spare group {group} has more than one TIEHI or TIELO")
+        ties = set(kinds["TIEHI"] + kinds["TIELO"])
+
+        boxes = [cell_box(design["components"][name], masters[design["components"][name]["master"]])
+                 for name in names if design["components"][name]["x"] is not None]
+        if boxes:
+            centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+
+        # Every input on the group's own ties, and no output with a load outside the group.
+        for name in names:
+            master = masters[design["components"][name]["master"]]
+            for pin, (direction, use) in master["pins"].items():
+                if use in ("POWER", "GROUND"):
+                    continue
+                net = netlist.net_of.get((name, pin))
+                if direction == "INPUT":
+                    driver = netlist.driver.get(net) if net else None
+                    if driver is None or driver[0] not in ties:
+                        failures.append(f"spare input {name}/{pin} is not on a tie cell of its group")
+                elif net is not None:
+                    loads = [owner for owner, load_pin in netlist.loads[net]]
+                    allowed = set(names) if name in ties else set()
+                    if any(owner not in allowed for owner in loads):
+                        failures.append(f"spare output {name}/{pin} drives {loads[:3]}")
+
+    # The largest distance from a standard-cell site to the centre of a group, sampled along
+    # every row.
+    worst = (0.0, None)
+    if centres:
+        for x0, y0, width in design["rows"]:
+            y = y0 + 0.135
+            rows_centres = sorted(centres, key=lambda centre: abs(centre[1] - y))[:40]
+            steps = max(1, int(width / SITE_SAMPLE))
+            for step in range(steps + 1):
+                x = x0 + width * step / steps
+                nearest = min((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in rows_centres)
+                if nearest > worst[0]:
+                    worst = (nearest, (x, y))
+    distance = worst[0] ** 0.5
+    if distance > largest_distance:
+        failures.append(f"the site at {worst[1][0]:.2f} {worst[1][1]:.2f} um lies {distance:.2f} um "
+                        f"from the nearest spare group, more than {largest_distance} um")
+    return len(groups), dict(counts), area, distance
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan check of a placed bev_splat.")
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -514,6 +605,11 @@ def main():
     parser.add_argument("--utilization-ceiling", type=float,
                         help="largest starting utilization in percent, in place of the 46%% target; "
                              "for a build on the frozen outline whose ceiling a global route set")
+    parser.add_argument("--utilization-floor", type=float,
+                        help="smallest starting utilization in percent, with --utilization-ceiling")
+    parser.add_argument("--spare-groups", type=int, help="number of spare groups expected")
+    parser.add_argument("--spare-distance", type=float,
+                        help="largest distance in um from a standard-cell site to a spare group")
     arguments = parser.parse_args()
 
     failures = []
@@ -529,6 +625,9 @@ def main():
             if start_utilization > arguments.utilization_ceiling:
                 failures.append(f"starting utilization {start_utilization:.2f}%, "
                                 f"ceiling {arguments.utilization_ceiling}%")
+            if arguments.utilization_floor is not None and start_utilization < arguments.utilization_floor:
+                failures.append(f"starting utilization {start_utilization:.2f}%, "
+                                f"floor {arguments.utilization_floor}%")
         elif abs(start_utilization - START_UTILIZATION) > UTILIZATION_TOLERANCE:
             failures.append(f"starting utilization {start_utilization:.2f}%, target {START_UTILIZATION}%")
         if placed_core != core:
@@ -544,6 +643,11 @@ def main():
         check_halos(arguments.flow, placed, masters, failures)
         lengths = check_scan(placed, masters, failures)
         check_layers(arguments.flow, placed, failures)
+        spares = None
+        if arguments.spare_groups is not None:
+            spares = check_spares(placed, masters, arguments.spare_groups, arguments.spare_distance, failures)
+        elif any(SPARE_NAME.match(name) for name in placed["components"]):
+            failures.append("the layout has spare cells, but no spare groups are expected")
     except (OSError, CheckError, KeyError, ValueError) as error:
         print(f"FAIL cannot check: {error}")
         return 2
@@ -554,6 +658,11 @@ def main():
     print(f"{pin_count} pins checked against the pin order")
     if lengths:
         print(f"scan chains: {len(lengths)}, lengths {min(lengths)} to {max(lengths)}")
+    if spares:
+        groups, counts, area, distance = spares
+        print(f"spare cells: {groups} groups, {sum(counts.values())} cells, {area:.1f} um2; "
+              + ", ".join(f"{kind} {counts.get(kind, 0)}" for kind, pattern in SPARE_KINDS))
+        print(f"spare cells: largest distance from a site to a group {distance:.2f} um")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+
+
+def spare_cells(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.S | re.M)
+    if not units or not components:
+        raise ValueError(f"{path}: no UNITS or COMPONENTS")
+    scale = float(units.group(1))
+    cells = []
+    for item in components.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        if not match or not SPARE_NAME.match(match.group(1)):
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        if not place:
+            raise ValueError(f"{path}: spare cell {name} is not placed")
+        group, kind = SPARE_NAME.match(name).groups()
+        cells.append((int(group), kind, name, master,
+                      int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3)))
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List the spare cells of a layout by group, type and position.")
+    parser.add_argument("def_file", help="final DEF")
+    arguments = parser.parse_args()
+    try:
+        cells = spare_cells(arguments.def_file)
+    except (OSError, ValueError) as error:
+        print(f"spare_list: {error}", file=sys.stderr)
+        return 1
+    if not cells:
+        print(f"spare_list: {arguments.def_file} has no spare cells", file=sys.stderr)
+        return 1
+
+    groups = len({cell[0] for cell in cells})
+    print(f"# Spare cells of bev_splat, {groups} groups and {len(cells)} cells, written by "
+          f"scripts/spare_list.py from {Path(arguments.def_file).name}.")
+    print("# Positions are the lower-left corners of the cells in um, from the die's lower-left corner.")
+    print(f"{'group':>5}  {'type':<6} {'instance':<18} {'cell':<22} {'x':>9} {'y':>9}  orientation")
+    for group, kind, name, master, x, y, orientation in sorted(cells):
+        print(f"{group:>5}  {kind:<6} {name:<18} {master:<22} {x:9.3f} {y:9.3f}  {orientation}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
