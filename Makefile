@@ -156,6 +156,7 @@ handoff: final views
 	$(MAKE) handoff-views
 	$(MAKE) eco-handoff
 	$(MAKE) grade-handoff
+	$(MAKE) compact-handoff
 
 # EXTRACTION
 # The extraction runs alone, into a folder of its own, ahead of the full
@@ -217,9 +218,9 @@ view-hold-compare:
 # FULL SIGN-OFF
 # Everything from the sources to GDS, the project's own checks of what the
 # sign-off command does not measure, the hand-off views, then the command
-# itself, for release 1.0, then for the ECO of release 1.1 and for the 1.2 GHz grade of
-# release 1.2. Every step runs
-# even when an earlier one fails, and the target fails if any did.
+# itself, for release 1.0, then for the ECO of release 1.1, the 1.2 GHz grade of release
+# 1.2 and the compact outline of release 1.3. Every step runs even when an earlier one
+# fails, and the target fails if any did.
 OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift
 
 signoff: views
@@ -230,16 +231,18 @@ signoff: views
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 # LANDING TEST
 # Sign-off of the sources and the bench, the model's tests, the flow through
 # placement with its floorplan and scan check, equivalence of the placed
-# netlist, the early sign-off run on the placed design, the reset check, and the
-# patched bench of release 1.1 under its own configuration and under the 1.2 GHz grade's.
+# netlist, the early sign-off run on the placed design, the reset check, the
+# patched bench of release 1.1 under its own configuration and under the 1.2 GHz grade's
+# and the compact outline's, and the compact outline's flow through placement.
 PYTEST ?= python3 -m pytest
 
-CI_STEPS = ci-signoff ci-model place equiv signoff-early xcheck ci-scan eco-ci grade-ci
+CI_STEPS = ci-signoff ci-model place equiv signoff-early xcheck ci-scan eco-ci grade-ci compact-ci
 
 ci: views
 	@passed=0; failed=0; \

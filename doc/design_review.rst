@@ -295,12 +295,13 @@ three faults of the plan were shown.
        alone.
      - sign-off ``rebuilt`` of both configurations
 
-Review of the 1.2 GHz grade
----------------------------
+Reviews of the 1.2 GHz grade and the compact outline
+----------------------------------------------------
 
 The plan of the 1.2 GHz grade was reviewed against the requirements, its own
 budgets recomputed at 833.33 ps and the released design's plan, constraints
-and run records. Three faults of the plan were shown.
+and run records. Three faults of the plan were shown. The plan of the compact
+outline was reviewed the same way and gave C1 to C4.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +344,57 @@ and run records. Three faults of the plan were shown.
        first, every negative endpoint is listed by class and capture clock,
        and the fixes are ordered from that list.
      - runs/19-speed-grade, ``make grade-timing-list-1.1``
+   * - C1
+     - The plan set 56% starting utilization. The floorplan stage accepts only
+       row counts at which 1.08 + 0.27 x rows is a multiple of 0.048 um, so
+       near the goal it can use 388 rows (die at most 22,864 um2) or 396 rows
+       (23,797 um2). A core of 22,534 um2 at 56% does not fit 388 rows, and
+       the stage would move to 396 rows and a die of 23,791 um2, over the
+       23,500 um2 goal.
+     - serious
+     - 388 rows at 57.5% starting utilization, held to 57.0 to 58.0% by the
+       floorplan check, for a die near 213.7 x 106.92 um. The routing estimate
+       is redone for 82.5% of the area and the pin step for the narrower
+       core.
+     - the compact floorplan log, the floorplan check's utilization band,
+       sign-off ``goals`` (die area)
+   * - C2
+     - The spare scan flop has its clock pin tied off. The scan stitch traces
+       the clock pin of each scan flop to a port and stops when it finds none,
+       so the flow would fail on its first run with spares. With that
+       mended, the floorplan and scan check would still count the spare as a
+       scan flop on no chain and off ``scan_en``.
+     - serious
+     - The scan stitch and the check's set of scan flops leave out instances
+       named ``spare_*``. Spares are created after global placement with
+       tied inputs. The gates are dont_touch and the flop is not, because a
+       dont_touch flop stops the clock tree builder. A sign-off
+       ``[[allow]]`` entry is added only if a run shows an item.
+     - the flow through placement with the floorplan and scan check on the
+       compact build (CI), the scan shift simulation, releases 1.0 to 1.2
+       rebuilt to the same final DEFs
+   * - C3
+     - The drop estimate assumed 15% fewer bumps. With columns 25 um apart,
+       one on the die's centre line, and pads 8 um inside the die, the bump
+       script gives the compact die 7 columns and 14 bumps against 18, 22%
+       fewer, and 3 VDD bumps over the SRAM row against 5. Banks 0 and 7 sit
+       about 42 um from a VDD bump. Scaled from release 1.0's 2.08%, the drop
+       comes to 2.6 to 2.8%, and up to 3.0% on VDD if it follows the feed
+       straps.
+     - moderate
+     - The plan gives the bump layout. The drop check runs on the first routed
+       compact layout, with bumps generated from that layout, before the
+       outline is frozen. Denser M7 straps over banks 0 and 7 are the first
+       remedy.
+     - sign-off ``ir`` on the first routed compact layout with its own bumps
+   * - C4
+     - The spare count and the 12 um spacing disagreed. Spares at 1% of the
+       logic cells, with a tie for each input, make only about 26 groups, on
+       a 27 um pitch with 19 um to the farthest site, which fails the plan's
+       spacing check. A 12 um radius needs a grid of at most 17 um, about 83
+       groups over the area below the SRAM row and the strips in it.
+     - moderate
+     - The count follows the grid: 83 groups with one TIEHI and one TIELO
+       each, 747 cells and 85.9 um2.
+     - the floorplan check's spare-group count and largest distance to a
+       group

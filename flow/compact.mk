@@ -94,11 +94,15 @@ compact-power-sources: compact-final
 # (with its utilization band), overflow and pin order, SLVT share, clock insertion of both
 # trees, hold buffers and gate branches, the four-state reset check, scan shift through every
 # chain, and equivalence of the routed netlist with the RTL.
+# The floorplan check runs again on the final DEF, where the spare cells must still stand
+# fixed, tied and unloaded after the clock tree, repair and routing.
 COMPACT_OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift equiv
 
 compact-checks: compact-final
 	@status=0; \
 	for check in $(COMPACT_OWN_CHECKS); do $(COMPACT_MAKE) $$check || { echo "own check $$check: FAILED"; status=1; }; done; \
+	$(COMPACT_MAKE) floorplan-check FLOORPLAN_CHECK_DEF=$(COMPACT_DIR)/layout/final.def \
+	  || { echo "own check floorplan-check on the final DEF: FAILED"; status=1; }; \
 	exit $$status
 
 # EXTRACTION AND VIEWS

@@ -88,9 +88,11 @@ $(LAYOUT_DIR)/8_detail_place_units.png: $(PLACED_DEF) $(LAYOUT_DIR)/8_detail_pla
 # Releases 1.0 and 1.1 start at 46% utilization. The 1.2 GHz grade sets UTILIZATION_CEILING,
 # the highest starting utilization at which its global route had no overflow, and the compact
 # outline sets a floor as well. SPARE_PITCH makes the check count and measure the spare cells.
+FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/8_detail_place.def
+
 floorplan-check: $(LAYOUT_DIR)/8_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py \
-	  --def $(LAYOUT_DIR)/8_detail_place.def \
+	  --def $(FLOORPLAN_CHECK_DEF) \
 	  --start-def $(LAYOUT_DIR)/5_power.def \
 	  --pin-order $(PIN_ORDER) \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
