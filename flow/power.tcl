@@ -25,6 +25,21 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 1.0
+
+# END PAIRS
+# On the compact outline the SRAM pairs at each end lie about 42 um from a VDD bump, and the
+# first routed layout dropped 3.24% on VDD in the channel of banks 6 and 7. Four more M7
+# straps in every 21.6 um, placed between the core's own, over the slot of each end pair
+# take the current from the M8 mesh down to the channels and strips.
+if {[info exists ::env(END_BANK_STRAPS)]} {
+  set core_width [expr {[[$block getCoreArea] dx] / double([$block getDbUnitsPerMicron])}]
+  set slot [expr {$core_width / 4.0}]
+  set count [expr {int(ceil($slot / 5.4))}]
+  set east [expr {3.7 + 5.4 * floor(($core_width - $slot - 3.7) / 5.4)}]
+  foreach offset [list 3.7 $east] {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset $offset -number_of_straps $count
+  }
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

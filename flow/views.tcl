@@ -46,6 +46,16 @@ foreach net [$block getNets] {
     incr open_nets
   }
 }
+
+# Outputs left open, such as those of spare cells, drive no net and get no parasitics either.
+set open_outputs 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      incr open_outputs
+    }
+  }
+}
 if {$spef_design ne [$block getName] || $spef_nets < $loaded_nets || $spef_nets > $loaded_nets + $open_nets} {
   error "views: $spef is of $spef_design with $spef_nets nets, but $layout/final.odb is of [$block getName]\
     with $loaded_nets nets of two pins or more and $open_nets others; run the sign-off command on this layout first"
@@ -78,15 +88,16 @@ read_spef $spef
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-# Only the drivers of nets without loads, the unread inputs, may lack parasitics.
+# Only the drivers of nets without loads, the unread inputs, and open outputs may lack
+# parasitics.
 with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "views: cannot read report_parasitic_annotation: $annotation"
 }
-if {$partial > 0 || $unannotated > $open_nets} {
+if {$partial > 0 || $unannotated > $open_nets + $open_outputs} {
   error "views: $spef leaves $unannotated drivers unannotated and $partial partly annotated, with\
-    $open_nets nets of fewer than two pins in the layout"
+    $open_nets nets of fewer than two pins and $open_outputs open outputs in the layout"
 }
 
 # VIEWS
