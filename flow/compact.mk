@@ -126,7 +126,7 @@ compact-handoff: compact-final views
 
 compact-handoff-update: compact-handoff
 	@mkdir -p $(COMPACT_COMMITTED_VIEWS)
-	cp $(addprefix $(COMPACT_DIR)/views/,$(COMMITTED_VIEWS)) $(COMPACT_COMMITTED_VIEWS)/
+	cp $(addprefix $(COMPACT_DIR)/views/,$(COMMITTED_VIEWS) bev_splat_spares.txt) $(COMPACT_COMMITTED_VIEWS)/
 	git status --short $(COMPACT_COMMITTED_VIEWS)
 
 compact-view-hold-compare:
