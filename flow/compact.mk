@@ -143,12 +143,13 @@ compact-signoff: views
 	signoff run $(COMPACT_CONFIG) || status=1; \
 	exit $$status
 
-# CI: the locked bench of release 1.1 on the derivative's sources, and its flow through
-# placement with the floorplan, spare-cell and scan check.
+# CI: the locked bench of release 1.1 on the derivative's sources, its flow through placement
+# with the floorplan, spare-cell and scan check, and the early sign-off run on that placement.
 compact-ci: views
 	$(MAKE) compact-src
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/ci_compact
 	$(MAKE) compact-place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_DIR)/layout/8_detail_place.def --out build/signoff/early_compact
 
 # PLANTED FAULTS
 compact-layout-floorplan: compact-synth
