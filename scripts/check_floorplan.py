@@ -589,7 +589,9 @@ def check_spares(design, masters, expected_groups, largest_distance, failures):
                 if nearest > worst[0]:
                     worst = (nearest, (x, y))
     distance = worst[0] ** 0.5
-    if distance > largest_distance:
+    if not centres:
+        failures.append("no placed spare group, so no distance to one can be measured")
+    elif distance > largest_distance:
         failures.append(f"the site at {worst[1][0]:.2f} {worst[1][1]:.2f} um lies {distance:.2f} um "
                         f"from the nearest spare group, more than {largest_distance} um")
     return len(groups), dict(counts), area, distance
