@@ -9,7 +9,8 @@ the two copies, the clocks and resets, the port budgets and the supply.
 The measured figures below (clock insertion, hold at the ports, supply drop)
 are those of release 1.0, run 27 (*Release 1.0*), whose layout is the same
 as that of run 22 (*Sign-off at eight lanes*). Those of release 1.2 are given
-in its own section and come from runs 30 and 31, which agree.
+in its own section and come from runs 30 and 31, which agree. Those of
+release 1.3 come from run 33 (*Release 1.3: the compact outline*).
 
 Release 1.1
 -----------
@@ -85,6 +86,100 @@ What differs:
 The 15 ps hold margin on the FF view covers the grade too. The grade's views
 are built into ``build/grade/views`` by ``make handoff`` (or ``make
 grade-handoff``), and its SDC there states the grade's period.
+
+Release 1.3
+-----------
+
+Release 1.3 is the compact ``bev_splat``: the function of release 1.1 at the
+clocks of release 1.0 (941.18 and 1882.35 ps) on a smaller outline, with
+spare cells for a fix in the metal layers. Its ports, their names, layers and
+order along the south edge, the register map, the port budgets, the scan
+ports and the resets are those of release 1.1. The outline, the pin places,
+the supply straps and the bump positions are new, so the NPU's floorplan and
+its wiring to the neighbours must be redrawn for it, in the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - outline
+     - 235.278 x 117.720 um (27,697 um2)
+     - 213.732 x 106.920 um (22,852 um2)
+   * - rows, inside the outline
+     - 1.296 um from west and east, 1.080 um from south and north
+     - 3.024 um from west and east, 1.080 um from south and north
+   * - signal pins, centres on the south edge
+     - x = 3.276 to 231.996 um, 0.34 to 0.44 um apart
+     - x = 5.004 to 208.716 um, 0.30 to 0.40 um apart
+   * - M9 supply straps, 1.6 um wide, 10.8 um apart
+     - 22 ``VDD`` and 22 ``VSS``, y = 1.071 to 116.649 um
+     - 19 ``VDD`` and 20 ``VSS``, y = 1.071 to 105.849 um, the first ``VSS`` at x = 4.224 um and the first ``VDD`` at x = 6.824 um
+   * - bumps in the drop analysis
+     - 18 (two rows of nine)
+     - 14 (two rows of seven)
+   * - static drop, ``VDD`` and ``VSS`` (estimate)
+     - 2.08% and 2.12% (release 1.0)
+     - 2.61% and 2.54%
+   * - mean clock insertion at the registers, ``clk`` at SS and FF
+     - 315.0 and 189.3 ps
+     - 266.5 and 158.7 ps
+   * - the same for ``axi_clk``
+     - 312.6 and 184.9 ps
+     - 273.1 and 160.8 ps
+   * - FF view against sign-off, hold at the ports
+     - 9 to 14 ps more at the inputs (release 1.0)
+     - 9.7 to 11.5 ps more at the inputs, 9.9 to 11.6 ps less at the outputs
+   * - power on the workload (estimate)
+     - 64.9 mW
+     - 65.0 mW
+   * - views
+     - ``views/1.1``
+     - ``views/1.3``, with the spare-cell list
+
+The 15 ps hold margin on the FF view covers release 1.3 too. Its views are
+built into ``build/compact/views`` by ``make handoff`` (or ``make
+compact-handoff``).
+
+The pins keep M5 and M7 alternately, 24 and 32 nm wide and 0.6 um long, each
+centred on a track of its layer, and the LEF obstructs every layer over the
+whole outline as before. Both copies are placed in orientation N, for the
+reasons given in Placement of the two copies, and the LEF asks for no halo.
+The NPU must leave the same routing channel south of each copy for the 583
+wires, now along 203.7 um of edge instead of 228.7 um. Its width was not
+analysed.
+
+The supply is fed as for release 1.0, by bumps of 16 um joined through V9 to
+every strap of their rail under the pad, but at the derivative's own
+positions (``signoff/bev_splat_compact.power.toml``, written by ``make
+compact-power-sources``). The two rows are centred at y = 89.04 um over the
+SRAM row and at y = 39.04 um, in seven columns 25 um apart from x = 31.866 to
+x = 181.866 um. The rails alternate along each row and between the rows, with
+``VSS`` first in the upper row, so the upper row has ``VDD`` at x = 56.9,
+106.9 and 156.9 um. The figures above hold only for those 14 positions,
+moved with each copy's origin.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 83 groups of spare cells, named ``spare_<group>_<type>``.
+Each holds an inverter, a buffer, a NAND2, a NOR2, an AOI21, an XOR2 and a
+scan flop (SDFHx1), all LVT, with a tie-high and a tie-low cell of its own.
+Every input of the group is tied (the NAND2 inputs high, all others low, the
+flop's clock included), and every output is open. The groups stand in one
+row each on a grid of at most 17 um: 13 x 5 below the SRAM row and two in
+each strip beside and between the SRAMs. No standard-cell site lies more than
+11.6 um from a group. ``views/1.3/bev_splat_spares.txt`` lists every spare
+cell with its group, type, cell, position and orientation.
+
+A fix after tape-out reconnects spare cells with new wires in the metal
+layers and leaves every base layer as it is. A spare gate's inputs are cut
+from its tie net and joined to the signals of the fix, and its output drives
+the new load. A spare flop also needs its clock pin moved from the tie net to
+a leaf of ``clk`` or ``axi_clk``, whose tree was not built for it, and its
+``SE`` pin to ``scan_en`` if it is to join a chain. The routing of such a fix
+was not tried on this layout.
 
 Hand-off views
 --------------

@@ -329,3 +329,23 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 11,007
      - 19-speed-grade
+   * - 32
+     - release 1.3, the compact outline (22,852 um2, 57.49%) with 83 spare groups, release 1.0's grid, commit 908a0ef
+     - sign-off timing and layout; drop on VDD failed at 3.24%
+     - +56.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,955
+     - 20-compact-outline
+   * - 33
+     - release 1.3 with denser M7 straps over the end pairs of SRAMs, outline frozen, commit 0c78de1
+     - SIGNOFF PASS (with ``--record``)
+     - +41.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,973
+     - 20-compact-outline

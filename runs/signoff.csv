@@ -27,6 +27,20 @@ bev_splat_1200,setup_slack_ns,0.030346
 bev_splat_1200,synth_cells,58060
 bev_splat_1200,timed_endpoints,58816
 bev_splat_1200,wire_length_um,509786
+bev_splat_compact,bench_lane_throughput,0.6291
+bev_splat_compact,cell_area_um2,10973.4
+bev_splat_compact,core_area_um2,21757
+bev_splat_compact,die_area_um2,22852.2
+bev_splat_compact,excepted_endpoints,4
+bev_splat_compact,exceptions,4
+bev_splat_compact,hold_slack_ns,0.007322
+bev_splat_compact,max_delays_ns,0.4
+bev_splat_compact,period_ns,0.94118
+bev_splat_compact,power_mw,64.9992
+bev_splat_compact,setup_slack_ns,0.04161
+bev_splat_compact,synth_cells,58363
+bev_splat_compact,timed_endpoints,58814
+bev_splat_compact,wire_length_um,500744
 bev_splat_saturation,bench_lane_throughput,0.6291
 bev_splat_saturation,cell_area_um2,10930.6
 bev_splat_saturation,core_area_um2,26889.2

@@ -7,8 +7,9 @@ feature by its weight, rounds the product to Q7.4 and adds it into its cell.
 At the end of a pass the tile is drained eight cells a cycle as saturated
 INT8 on a 256-bit stream, and per-camera checksums are compared with the
 drained sums. The block is one flat ASAP7 macro with eight
-`fakeregfile_128x64` SRAMs, closed at 1.0625 GHz at SS with 5% OCV, and at
-1.2 GHz in the faster grade of release 1.2.
+`fakeregfile_128x64` SRAMs, closed at 1.0625 GHz at SS with 5% OCV, at
+1.2 GHz in the faster grade of release 1.2, and on a smaller outline with
+spare cells in release 1.3.
 
 ![Layout](runs/images/layout.png)
 
@@ -44,6 +45,8 @@ which passed, and gave `SIGNOFF PASS bev_splat_1200: 32 passed`. `signoff
 run signoff/bev_splat_1200.toml --release` on the same layout passed with
 nothing open (run 31, `runs/19-speed-grade.rst`). Its figures equal those of
 the development run 30 on commit 6d66784.
+
+RELEASE_13_STATUS
 
 ## Targets and results
 
@@ -108,6 +111,27 @@ Release 1.2, run 31 (commit e1eb804), where it differs from release 1.1:
 | power on the workload | | 73.6 mW, 37.3 mW of it in the SRAMs (estimate) | sign-off `power` |
 | clock insertion at the port registers, SS and FF | | `clk` 274.6 and 165.7 ps, `axi_clk` 273.4 and 161.6 ps | sign-off clock arrivals |
 
+Release 1.3, run 33 (commit 0c78de1), where it differs from release 1.1:
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| outline | at most 23,500 um2 (locked goal), 2:1, long edge south | die 213.732 x 106.920 um = 22,852 um2, frozen in `compact/outline.tcl` | sign-off `goals` |
+| starting utilization | 57.0 to 58.0% (388 rows) | 57.49% | own check `check_floorplan.py` |
+| ports and pin order | release 1.0's names, layers and south order | kept | sign-off `frozen`, own check `check_overflow_pins.py` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 941.18 ps | setup slack +41.6 ps | sign-off `slack` |
+| hold at SS and FF | no negative slack | +7.3 ps | sign-off `slack` |
+| static drop per rail, own bumps | at most 3% | VDD 2.61%, VSS 2.54% (estimate) | sign-off `ir` |
+| global-route overflow, pin order unchanged | 0 | 0, 583 pins in the recorded order | own check `check_overflow_pins.py` |
+| SLVT share | at most 28% of cells | 2.6% | own check `check_slvt.py` |
+| clock-pin slew, every corner and mode | at most 60 ps at TT | 28.7 ps | sign-off `clocks` |
+| sustained throughput, bit-exact | at least 0.55 | 0.629 | sign-off `goals` |
+| spare cells | a group within about 12 um of every site | 83 groups, 747 cells, 85.9 um2, largest distance 11.59 um | own check `check_floorplan.py` |
+| size | | 58,363 synthesized, 67,152 placed cells | sign-off `size`, `placement` |
+| planted faults | each caught | 8 of 8, 3 of them at a release | sign-off `faults` |
+| hold buffers | counted against release 1.1 | 2,133 (release 1.1: 2,363) | own report `count_hold_buffers.tcl` |
+| power on the workload | | 65.0 mW, 33.2 mW of it in the SRAMs (estimate) | sign-off `power` |
+| clock insertion at the registers, SS and FF | | `clk` 266.5 and 158.7 ps, `axi_clk` 273.1 and 160.8 ps | own report `report_clocks.tcl` |
+
 The locked limits give `cells = 100000` and judge the count against 1.5 times
 that. The figure is a ceiling of twice the planned estimate, so that the
 synthesis settings cannot fail the size check; it is not the estimate. The
@@ -165,12 +189,40 @@ views are committed in `views/1.2`. Releases 1.0 and 1.1 still rebuild to
 their final DEFs byte for byte. How to choose the grade, and what differs for
 the integrator, is in `doc/integration.rst`.
 
+## Release 1.3
+
+Release 1.3 builds in `build/compact` from a copy of release 1.1's patched
+sources, through the same rules, constraints and scripts as release 1.0
+(`flow/compact.mk`). Its parameters are the starting utilization (57.5%) and
+the outline file `compact/outline.tcl`, the floorplan check's band, the
+spare-cell grid (`flow/spares.tcl`, 17 um) and denser M7 straps over the end
+pairs of SRAMs. Its design description is `compact/design.json`, its
+configuration `signoff/bev_splat_compact.toml`, its bump feed points
+`signoff/bev_splat_compact.power.toml`, and its views and spare-cell list are
+committed in `views/1.3`. Releases 1.0 to 1.2 still rebuild to their final
+DEFs byte for byte. The new outline, pin places, bumps and the use of the
+spare cells are in `doc/integration.rst`.
+
 ## What is closed and what is open
 
 Closed: the whole sign-off passes, at a release too, inside the locked
 outline, and the hand-off views are built and held to the committed ones. The
 RTL is frozen at eight lanes at commit c4bed36, with the outline above. An RTL
 or outline change needs a reason from a report, a review or a failing test.
+
+RELEASE_13_CLOSED
+
+Release 1.3 open:
+
+* The first routed layout dropped 3.24% on VDD. Denser M7 straps over the end
+  pairs brought it to 2.61%, which still rests on 4 mW per SRAM.
+* The `rtl` check left 69 of 44,004 checksum compare points to random cycles,
+  as in releases 1.1 and 1.2. `equiv` and the own equivalence check prove the
+  routed netlist.
+* The spare cells were placed and checked, but no metal-only fix was routed
+  with them.
+* The crossbar band reaches about 90 to 100% of the guide capacity south of
+  the density box, and the south pins 105% at x = 74 um, with no overflow.
 
 Release 1.2 closed: all three releases pass sign-off from one fresh clone,
 the grade at a release too. The grade keeps release 1.0's footprint (sign-off
@@ -245,10 +297,12 @@ Planted faults, each in a copy of the project, by a patch in `tests/faults/`:
 | reset synchronizer cut to one flop | sign-off `crossings` |
 | two ports of the south order swapped in the pin script (release only) | own floorplan check |
 | the scan link through the lockup latch skipped in the stitching (release only) | own scan shift simulation |
+| one spare-cell group left out of the grid (release 1.3, release only) | own floorplan check |
 
 Release 1.1's configuration adds the count taken from the drain's saturation
 flag, caught by the `saturation` run. The grade's configuration carries all
-seven, built on the grade's sources and layout.
+seven, built on the grade's sources and layout, and the compact outline's
+carries the same seven and the missing spare group.
 
 ## Repository
 
@@ -266,9 +320,10 @@ seven, built on the grade's sources and layout.
 | `tools/` | which tool runs each step, with versions and settings (`tools/README.rst`) |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed hand-off LEF and Liberty views, those of release 1.1 in `views/1.1` and of release 1.2 in `views/1.2` |
+| `views/` | the committed hand-off LEF and Liberty views, those of release 1.1 in `views/1.1`, of release 1.2 in `views/1.2` and of release 1.3 in `views/1.3` |
 | `eco/` | the patch of release 1.1 and the description of the patched design |
 | `grade/` | the description of the 1.2 GHz grade |
+| `compact/` | the description and frozen outline of the compact release 1.3 |
 
 ## Building and testing
 
@@ -279,11 +334,11 @@ stage reruns only when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under the 1.2 GHz grade's (lock, design, bench) |
-| `make signoff` | for release 1.0, release 1.1 and release 1.2, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run |
+| `make signoff` | for releases 1.0, 1.1, 1.2 and 1.3, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
 | `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
-| `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 and 1.2 into `build/eco/views` and `build/grade/views` |
+| `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1, 1.2 and 1.3 into `build/eco/views`, `build/grade/views` and `build/compact/views` |
 | `make handoff-update` | `make handoff`, then the LEF and Liberty copied into `views/` for a commit |
 | `make view-hold-compare` | hold at the ports from the FF view beside sign-off's FF figures |
 | `make sim` | the testbench runs in the simulator |
@@ -293,3 +348,6 @@ stage reruns only when the content of its inputs changes.
 | `make grade-final`, `make grade-checks`, `make grade-signoff` | release 1.2: the grade's sources, synthesis and layout, its own checks, and its sign-off |
 | `make grade-handoff-update` | the release 1.2 views, copied into `views/1.2` |
 | `make grade-timing-list-1.1`, `make grade-timing-list` | every setup endpoint below zero (or `SLACK_MAX` ps) at SS under the grade's clocks, by class, for release 1.1's layout and for the grade's |
+| `make compact-final`, `make compact-checks`, `make compact-signoff` | release 1.3: the compact outline's sources, synthesis and layout, its own checks (the floorplan check on the placed and the final DEF), and its sign-off |
+| `make compact-handoff-update` | the release 1.3 views and spare-cell list, copied into `views/1.3` |
+| `make compact-power-sources`, `make compact-outline-freeze` | the compact outline's bump feed points and its frozen rows and sites, from its own layout |
