@@ -46,7 +46,12 @@ run signoff/bev_splat_1200.toml --release` on the same layout passed with
 nothing open (run 31, `runs/19-speed-grade.rst`). Its figures equal those of
 the development run 30 on commit 6d66784.
 
-RELEASE_13_STATUS
+**Release 1.3: the compact outline, SIGNOFF PASS.** Release 1.3 has the
+function of release 1.1 at release 1.0's clocks on a 2:1 outline of 22,852
+um2 (release 1.0: 27,697 um2), with release 1.0's ports and south pin order
+and 83 groups of spare cells for a metal-only fix. The whole sign-off of its
+layout gave `SIGNOFF PASS bev_splat_compact: 31 passed` on commit 0c78de1
+(run 33, `runs/20-compact-outline.rst`), and its own checks passed.
 
 ## Targets and results
 
@@ -210,7 +215,11 @@ outline, and the hand-off views are built and held to the committed ones. The
 RTL is frozen at eight lanes at commit c4bed36, with the outline above. An RTL
 or outline change needs a reason from a report, a review or a failing test.
 
-RELEASE_13_CLOSED
+Release 1.3 closed: the compact outline passes sign-off inside the locked
+die-area goal, keeps release 1.0's ports and pin order (sign-off `frozen`),
+runs the locked bench of release 1.1 unchanged, and carries spare cells that
+the floorplan check counts, measures and finds tied and unloaded on the
+placed and the final layout.
 
 Release 1.3 open:
 
