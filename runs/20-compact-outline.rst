@@ -249,3 +249,47 @@ and its worst hold path is a scan link between checksum camera sums. The
 shorter lane-to-bank wires did not turn into setup margin: the slack moved
 by placement from run 32 to run 33 (+56.1 to +41.6 ps) with the same
 netlist. The hold buffers stay below release 1.1's count.
+
+Release run
+-----------
+
+Run 34 is ``make signoff`` on a fresh clone of commit 892eb72 with an empty
+``build/`` and an empty ``HOME``, which took 100 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS bev_splat: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS bev_splat_saturation: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_1200: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_compact: 32 passed; not applicable: antenna, levels
+
+Every own check passed on all four layouts. The final DEFs of releases 1.0,
+1.1 and 1.2 were the same, byte for byte, as before (SHA-256 b1922fbe...,
+d4aa6642... and 77560869...), and that of release 1.3 equals run 33's
+(5fc9e418...), so every figure above holds for run 34. The compact outline's
+own checks in that run, besides the equivalence of its routed netlist with the
+RTL, which was proved:
+
+.. code-block:: text
+
+   spare cells: 83 groups, 747 cells, 85.9 um2; inverter 83, buffer 83, NAND2 83, NOR2 83, AOI or OAI 83, XOR2 83, scan flop 83, TIEHI 83, TIELO 83
+   spare cells: largest distance from a site to a group 11.59 um
+   PASS floorplan and scan
+   overflow: 0 (horizontal 0, vertical 0)
+   cells 67152: LVT 21519, RVT 43895, SLVT 1738 (2.6%)
+   XCHECK PASS: 408 samples, every control output known
+   SCAN PASS
+
+``signoff run signoff/bev_splat_compact.toml --release`` on that clone then
+passed with nothing open, in 16 minutes:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 253 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bev_splat_compact: 32 passed; not applicable: antenna, levels
+
+Not run or not checked: a metal-only fix routed with the spare cells, and a
+drop analysis with SRAM power other than the assumed 4 mW. The kit limits of
+release 1.0 apply unchanged (no antenna rules, LVS without devices, DRC on
+sampled windows, no ATPG).

@@ -349,3 +349,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,973
      - 20-compact-outline
+   * - 34
+     - release 1.3, commit 892eb72, from a fresh clone with all four releases, then ``--release``
+     - SIGNOFF PASS for all four releases, release
+     - +41.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,973
+     - 20-compact-outline

@@ -49,9 +49,14 @@ the development run 30 on commit 6d66784.
 **Release 1.3: the compact outline, SIGNOFF PASS.** Release 1.3 has the
 function of release 1.1 at release 1.0's clocks on a 2:1 outline of 22,852
 um2 (release 1.0: 27,697 um2), with release 1.0's ports and south pin order
-and 83 groups of spare cells for a metal-only fix. The whole sign-off of its
-layout gave `SIGNOFF PASS bev_splat_compact: 31 passed` on commit 0c78de1
-(run 33, `runs/20-compact-outline.rst`), and its own checks passed.
+and 83 groups of spare cells for a metal-only fix. `make signoff` on a fresh
+clone of commit 892eb72 with an empty `build/` rebuilt releases 1.0 to 1.2 to
+their earlier final DEFs and gave `SIGNOFF PASS` for all three, then built the
+compact outline, ran the own checks on it, which passed, and gave `SIGNOFF
+PASS bev_splat_compact: 32 passed`. `signoff run
+signoff/bev_splat_compact.toml --release` on the same layout passed with
+nothing open, faults 8 of 8 (run 34, `runs/20-compact-outline.rst`). Its
+final DEF and figures equal those of the development run 33.
 
 ## Targets and results
 
@@ -116,7 +121,7 @@ Release 1.2, run 31 (commit e1eb804), where it differs from release 1.1:
 | power on the workload | | 73.6 mW, 37.3 mW of it in the SRAMs (estimate) | sign-off `power` |
 | clock insertion at the port registers, SS and FF | | `clk` 274.6 and 165.7 ps, `axi_clk` 273.4 and 161.6 ps | sign-off clock arrivals |
 
-Release 1.3, run 33 (commit 0c78de1), where it differs from release 1.1:
+Release 1.3, runs 33 and 34 (commit 892eb72), where it differs from release 1.1:
 
 | Target | Specification | Measured | Judged by |
 |---|---|---|---|
@@ -215,7 +220,8 @@ outline, and the hand-off views are built and held to the committed ones. The
 RTL is frozen at eight lanes at commit c4bed36, with the outline above. An RTL
 or outline change needs a reason from a report, a review or a failing test.
 
-Release 1.3 closed: the compact outline passes sign-off inside the locked
+Release 1.3 closed: all four releases pass sign-off from one fresh clone,
+the compact outline at a release too. It passes inside the locked
 die-area goal, keeps release 1.0's ports and pin order (sign-off `frozen`),
 runs the locked bench of release 1.1 unchanged, and carries spare cells that
 the floorplan check counts, measures and finds tied and unloaded on the
