@@ -5,6 +5,8 @@ import sys
 from collections import defaultdict, deque
 from pathlib import Path
 
+from spare_list import read_used
+
 START_UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_RATIO = 2.0
@@ -413,10 +415,11 @@ class Netlist:
             for load_owner, load_pin in self.loads[net])
 
 
-def check_scan(design, masters, failures):
+def check_scan(design, masters, failures, used=()):
     netlist = Netlist(design, masters)
     flops = {name for name, component in design["components"].items()
-             if component["master"].startswith("SDFH") and not SPARE_NAME.match(name)}
+             if component["master"].startswith("SDFH") and (not SPARE_NAME.match(name) or name in used)}
+    spare_flops = sorted(name for name in flops if SPARE_NAME.match(name))
     plain = [name for name, component in design["components"].items()
              if re.match(r"^(DFF|SDFL|ASYNC)", component["master"])]
     if plain:
@@ -490,6 +493,15 @@ def check_scan(design, masters, failures):
     if chained != flops:
         failures.append(f"{len(flops - chained)} scan flops are on no chain")
 
+    # Used spare flops off the chains
+    for name in spare_flops:
+        if name in chained:
+            continue
+        failures.append(f"used spare flop {name} is on no scan chain")
+        clock = netlist.root(netlist.net_of.get((name, "CLK")))
+        if clock not in CLOCK_PORTS:
+            failures.append(f"used spare flop {name} is clocked from {clock}")
+
     # The enable must reach every scan flop through buffers only.
     enable_net = design["pins"].get("scan_en", {}).get("net")
     reached = set()
@@ -512,13 +524,16 @@ def check_scan(design, masters, failures):
                 queue.append(netlist.output_net(owner))
     if reached != flops:
         failures.append(f"scan_en reaches {len(reached)} of {len(flops)} scan flops through buffers")
+        for name in spare_flops:
+            if name not in reached:
+                failures.append(f"scan_en does not reach the used spare flop {name} through buffers")
     if widest > SCAN_ENABLE_FANOUT:
         failures.append(f"a scan_en tree net drives {widest} pins, more than {SCAN_ENABLE_FANOUT}")
     return lengths
 
 
 # SPARE CELLS
-def check_spares(design, masters, expected_groups, largest_distance, failures):
+def check_spares(design, masters, expected_groups, largest_distance, failures, used=None):
     netlist = Netlist(design, masters)
     groups = defaultdict(list)
     for name in design["components"]:
@@ -527,6 +542,13 @@ def check_spares(design, masters, expected_groups, largest_distance, failures):
             groups[int(match.group(1))].append(name)
     if len(groups) != expected_groups:
         failures.append(f"{len(groups)} spare groups, expected {expected_groups}")
+    spares = {name for names in groups.values() for name in names}
+    all_ties = {name for name in spares if design["components"][name]["master"].startswith(("TIEHI", "TIELO"))}
+    listed = set(used or ())
+    for name in sorted(listed - spares):
+        failures.append(f"{name} is on the used-spares list but is not a spare cell of the layout")
+    used_counts = defaultdict(int)
+    used_groups = set()
 
     counts = defaultdict(int)
     area = 0.0
@@ -559,21 +581,46 @@ def check_spares(design, masters, expected_groups, largest_distance, failures):
                             (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
 
         # Every input on the group's own ties, and no output with a load outside the group.
+        # A cell on the used-spares list may take logic nets on its inputs and drive loads,
+        # but its ties stay within its group.
         for name in names:
             master = masters[design["components"][name]["master"]]
+            unlisted = "" if used is None else f", and {name} is not on the used-spares list"
+            connected = False
             for pin, (direction, use) in master["pins"].items():
                 if use in ("POWER", "GROUND"):
                     continue
                 net = netlist.net_of.get((name, pin))
                 if direction == "INPUT":
                     driver = netlist.driver.get(net) if net else None
-                    if driver is None or driver[0] not in ties:
+                    if driver is not None and driver[0] in ties:
+                        continue
+                    if driver is not None and driver[0] not in all_ties:
+                        if name in listed:
+                            connected = True
+                            continue
+                        failures.append(f"spare input {name}/{pin} is not on a tie cell of its group{unlisted}")
+                    elif driver is None and name in listed:
+                        failures.append(f"spare input {name}/{pin} of a used cell has no driver")
+                    else:
                         failures.append(f"spare input {name}/{pin} is not on a tie cell of its group")
                 elif net is not None:
                     loads = [owner for owner, load_pin in netlist.loads[net]]
-                    allowed = set(names) if name in ties else set()
-                    if any(owner not in allowed for owner in loads):
-                        failures.append(f"spare output {name}/{pin} drives {loads[:3]}")
+                    if name in ties:
+                        connected = connected or any(owner in listed for owner in loads)
+                        if any(owner not in names for owner in loads):
+                            failures.append(f"spare output {name}/{pin} drives {loads[:3]}")
+                    elif name in listed:
+                        connected = connected or bool(loads)
+                    elif loads:
+                        failures.append(f"spare output {name}/{pin} drives {loads[:3]}{unlisted}")
+            if name in listed:
+                if not connected:
+                    failures.append(f"spare cell {name} is listed as used but unconnected")
+                kind = next((kind for kind, pattern in SPARE_KINDS
+                             if pattern.match(design["components"][name]["master"])), "other")
+                used_counts[kind] += 1
+                used_groups.add(group)
 
     # The largest distance from a standard-cell site to the centre of a group, sampled along
     # every row.
@@ -594,7 +641,7 @@ def check_spares(design, masters, expected_groups, largest_distance, failures):
     elif distance > largest_distance:
         failures.append(f"the site at {worst[1][0]:.2f} {worst[1][1]:.2f} um lies {distance:.2f} um "
                         f"from the nearest spare group, more than {largest_distance} um")
-    return len(groups), dict(counts), area, distance
+    return len(groups), dict(counts), area, distance, dict(used_counts), len(used_groups)
 
 
 def main():
@@ -612,6 +659,7 @@ def main():
     parser.add_argument("--spare-groups", type=int, help="number of spare groups expected")
     parser.add_argument("--spare-distance", type=float,
                         help="largest distance in um from a standard-cell site to a spare group")
+    parser.add_argument("--used-spares", help="spare cells that a metal-only ECO used, with --spare-groups")
     arguments = parser.parse_args()
 
     failures = []
@@ -620,6 +668,11 @@ def main():
         start = read_def(arguments.start_def)
         placed = read_def(arguments.placed)
         row_height = masters["TAPCELL_ASAP7_75t_L"]["height"]
+        used = None
+        if arguments.used_spares is not None:
+            if arguments.spare_groups is None:
+                raise CheckError("--used-spares needs --spare-groups")
+            used = read_used(arguments.used_spares)
 
         start_utilization, core = utilization(start, masters, row_height)
         placed_utilization, placed_core = utilization(placed, masters, row_height)
@@ -643,11 +696,11 @@ def main():
         pin_count = check_pins(arguments.pin_order, placed, failures)
         check_macros(arguments.flow, placed, masters, core, failures)
         check_halos(arguments.flow, placed, masters, failures)
-        lengths = check_scan(placed, masters, failures)
+        lengths = check_scan(placed, masters, failures, used or ())
         check_layers(arguments.flow, placed, failures)
         spares = None
         if arguments.spare_groups is not None:
-            spares = check_spares(placed, masters, arguments.spare_groups, arguments.spare_distance, failures)
+            spares = check_spares(placed, masters, arguments.spare_groups, arguments.spare_distance, failures, used)
         elif any(SPARE_NAME.match(name) for name in placed["components"]):
             failures.append("the layout has spare cells, but no spare groups are expected")
     except (OSError, CheckError, KeyError, ValueError) as error:
@@ -661,10 +714,15 @@ def main():
     if lengths:
         print(f"scan chains: {len(lengths)}, lengths {min(lengths)} to {max(lengths)}")
     if spares:
-        groups, counts, area, distance = spares
+        groups, counts, area, distance, used_counts, used_groups = spares
         print(f"spare cells: {groups} groups, {sum(counts.values())} cells, {area:.1f} um2; "
               + ", ".join(f"{kind} {counts.get(kind, 0)}" for kind, pattern in SPARE_KINDS))
         print(f"spare cells: largest distance from a site to a group {distance:.2f} um")
+        if used is not None:
+            kinds = ", ".join(f"{kind} {used_counts[kind]}" for kind, pattern in SPARE_KINDS if kind in used_counts)
+            print(f"spare cells: {sum(used_counts.values())} used by the ECO in {used_groups} "
+                  f"group{'' if used_groups == 1 else 's'}"
+                  + (f" ({kinds})" if kinds else "") + f", listed in {arguments.used_spares}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
