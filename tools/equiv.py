@@ -63,6 +63,20 @@ def without_ports(text, names):
     return text
 
 
+def renamed(text, path):
+    """Give instances the names of the registers that they implement, so that they pair by name."""
+    with open(path) as handle:
+        pairs = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    for pair in pairs:
+        if len(pair) != 2:
+            sys.exit(f"equiv: {path}: expected an instance and its new name, found {' '.join(pair)}")
+        old, new = pair
+        text, count = re.subn(rf"(\s){re.escape(old)}(\s+\()", rf"\g<1>{new.replace(chr(92), chr(92) * 2)} \g<2>", text)
+        if count != 1:
+            sys.exit(f"equiv: {count} instances named {old} in the netlist")
+    return text
+
+
 def run(command, cwd=None, log=None):
     print("+", " ".join(command), flush=True)
     if log is None:
@@ -76,6 +90,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--stages", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--renamed", help="instances to rename in the netlist's copy, OLD NEW a line, NEW "
+                        "as a Verilog identifier: spare flops that an ECO made into registers")
     parser.add_argument("rtl", nargs="+")
     args = parser.parse_args()
 
@@ -101,6 +117,8 @@ def main():
     # NETLIST AND HINTS
     with open(args.netlist) as source:
         netlist = without_ports(source.read(), SCAN_OUTPUTS)
+    if args.renamed:
+        netlist = renamed(netlist, args.renamed)
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(netlist)
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
