@@ -74,6 +74,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 -include flow/saturation.mk
 -include flow/grade.mk
 -include flow/compact.mk
+-include flow/compact_eco.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,
