@@ -78,6 +78,19 @@ $(CECO_NETLIST)/patched.v $(CECO_NETLIST)/scan_chains.txt $(CECO_NETLIST)/used_s
 	@test -s $@
 
 # The spare flops take the names of their registers in the proof's copy of the netlist.
+# The netlist patch again, from the files as they stand and into a folder of its own, for the
+# planted faults.
+CECO_NETLIST_CHECK := $(CECO_DIR)/netlist_check
+
+compact-eco-netlist-check:
+	@mkdir -p $(CECO_NETLIST_CHECK)
+	$(PYTHON) scripts/metal_eco.py --routed $(CECO_START)/final.v --def $(CECO_START)/final.def \
+	  --synth $(CECO_SYNTH_DIR)/bev_splat.v --liberty $(ECO_LIBERTY) --gates $(CECO_GATES) \
+	  --chains $(CECO_START)/reports/scan_chains.txt --chain $(CECO_SCAN_CHAIN) \
+	  --patch $(CECO_NETLIST_CHECK)/patch.tcl --netlist $(CECO_NETLIST_CHECK)/patched.v \
+	  --chains-out $(CECO_NETLIST_CHECK)/scan_chains.txt --used $(CECO_NETLIST_CHECK)/used_spares.txt \
+	  --renamed $(CECO_NETLIST_CHECK)/renamed.txt --report $(CECO_NETLIST_CHECK)/report.txt
+
 compact-eco-prove: $(CECO_NETLIST)/patch.tcl
 	$(EQUIV) --netlist $(CECO_NETLIST)/patched.v --renamed $(CECO_NETLIST)/renamed.txt --stages $(CECO_SYNTH_DIR)/stages \
 	  --work $(CECO_DIR)/equiv_patch $(CECO_RTL)
@@ -130,7 +143,8 @@ $(CECO_LAYOUT)/final.def $(CECO_LAYOUT)/final.v $(CECO_LAYOUT)/eco_groute.def \
 	@test -s $@
 
 # The chain report of the ECO is the netlist patch's, with the new flops in their places.
-$(CECO_LAYOUT)/reports/scan_chains.txt: $(CECO_NETLIST)/scan_chains.txt $(CECO_LAYOUT)/final.odb
+$(CECO_LAYOUT)/reports/scan_chains.txt: $(CECO_NETLIST)/scan_chains.txt
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(eval $(call content_stamp,gds_compact_eco,$(CECO_LAYOUT)/final.def flow/gds.py $(cell_lefs) $(cell_gds)))
@@ -143,48 +157,59 @@ $(CECO_LAYOUT)/final.gds: $(LAYOUT_DIR)/stamps/gds_compact_eco.sha256
 	@mv $@.new $@
 	@tail -n 1 $(CECO_LAYOUT)/logs/gds.log
 
+# PICTURE
+# The register block's corner in the south-east, with the used spares and the new nets.
+CECO_PICTURE_WINDOW := 128 0 213.7 58
+
+$(CECO_LAYOUT)/final.png: $(CECO_LAYOUT)/final.def $(CECO_NETLIST)/used_spares.txt flow/metal_eco_picture.py flow/pictures.py
+	$(PYTHON) flow/metal_eco_picture.py --def $(CECO_LAYOUT)/final.def --used $(CECO_NETLIST)/used_spares.txt \
+	  $(addprefix --lef ,$(cell_lefs)) --window $(CECO_PICTURE_WINDOW) --out $@
+
 compact-eco-route: $(CECO_LAYOUT)/final.odb
-compact-eco-layout: $(CECO_LAYOUT)/final.gds $(CECO_LAYOUT)/reports/scan_chains.txt
+compact-eco-layout: $(CECO_LAYOUT)/final.gds $(CECO_LAYOUT)/reports/scan_chains.txt $(CECO_LAYOUT)/final.png
 
 # PROJECT CHECKS ON THE ECO'S LAYOUT
+# They read the files as they stand, so compact-eco-checks makes the layout first.
 # The checks of release 1.3 on the ECO's files: floorplan, pins, spares and scan, with the
 # spares that the ECO uses; overflow and pin order; SLVT share; clock insertion and hold
 # buffers; the four-state reset check on the patched RTL; scan shift through every chain; and
 # equivalence of the routed netlist with the patched RTL.
-compact-eco-floorplan-check: $(CECO_LAYOUT)/final.def $(CECO_NETLIST)/used_spares.txt
+CECO_USED ?= $(CECO_NETLIST)/used_spares.txt
+
+compact-eco-floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py --def $(CECO_LAYOUT)/final.def --start-def $(COMPACT_DIR)/layout/5_power.def \
 	  --pin-order $(PIN_ORDER) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(MACRO_LEF) --flow flow \
 	  --utilization-floor $(COMPACT_UTILIZATION_FLOOR) --utilization-ceiling $(COMPACT_UTILIZATION_CEILING) \
 	  --spare-groups $(COMPACT_SPARE_GROUPS) --spare-distance $(COMPACT_SPARE_DISTANCE) \
-	  --used-spares $(CECO_NETLIST)/used_spares.txt
+	  --used-spares $(CECO_USED)
 
-compact-eco-check-overflow-pins: $(CECO_LAYOUT)/eco_groute.def $(CECO_LAYOUT)/reports/eco_overflow.txt
+compact-eco-check-overflow-pins:
 	$(PYTHON) scripts/check_overflow_pins.py --overflow $(CECO_LAYOUT)/reports/eco_overflow.txt \
 	  --def $(CECO_LAYOUT)/eco_groute.def --pin-order $(PIN_ORDER)
 
-compact-eco-check-slvt: $(CECO_LAYOUT)/final.def
+compact-eco-check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(CECO_LAYOUT)/final.def
 
 # The release's rules for these would rebuild the stages behind final.odb in this folder, so
 # the scripts are called here.
-compact-eco-report-clocks: $(CECO_LAYOUT)/final.odb
-	@$(ceco_environment) DESIGN=$(abspath $<) REPORT_DIR=$(abspath $(CECO_LAYOUT)/reports) \
+compact-eco-report-clocks:
+	@$(ceco_environment) DESIGN=$(abspath $(CECO_LAYOUT)/final.odb) REPORT_DIR=$(abspath $(CECO_LAYOUT)/reports) \
 	  $(PNR) -log $(CECO_LAYOUT)/logs/report_clocks.log scripts/report_clocks.tcl > /dev/null \
 	  || { tail -n 20 $(CECO_LAYOUT)/logs/report_clocks.log; exit 1; }
 	@sed -n '/^Clock insertion/,$$p' $(CECO_LAYOUT)/logs/report_clocks.log | grep -v "^wrote"
-	@DESIGN=$(abspath $<) REPORT=$(abspath $(CECO_LAYOUT)/reports/hold_buffers.txt) \
+	@DESIGN=$(abspath $(CECO_LAYOUT)/final.odb) REPORT=$(abspath $(CECO_LAYOUT)/reports/hold_buffers.txt) \
 	  $(PNR) -log $(CECO_LAYOUT)/logs/hold_buffers.log scripts/count_hold_buffers.tcl > /dev/null \
 	  || { tail -n 20 $(CECO_LAYOUT)/logs/hold_buffers.log; exit 1; }
 	@cat $(CECO_LAYOUT)/reports/hold_buffers.txt
 
-compact-eco-scan-shift: $(CECO_LAYOUT)/final.v $(CECO_LAYOUT)/reports/scan_chains.txt
+compact-eco-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(CECO_LAYOUT)/final.v --chains $(CECO_LAYOUT)/reports/scan_chains.txt \
 	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM --cell-models $(PLATFORM_DIR)/verilog/stdcell \
 	  --macro-model models/fakeregfile_128x64.sv --work $(CECO_DIR)/scan --simulator '$(SIM)'
 
-compact-eco-equiv: $(CECO_LAYOUT)/final.v $(CECO_SYNTH_DIR)/bev_splat.v $(CECO_NETLIST)/renamed.txt
+compact-eco-equiv:
 	$(EQUIV) --netlist $(CECO_LAYOUT)/final.v --renamed $(CECO_NETLIST)/renamed.txt --stages $(CECO_SYNTH_DIR)/stages --work $(CECO_DIR)/equiv $(CECO_RTL)
 
 CECO_OWN_CHECKS = compact-eco-floorplan-check compact-eco-check-overflow-pins compact-eco-check-slvt \
@@ -196,7 +221,7 @@ compact-eco-checks: compact-eco-layout
 	exit $$status
 
 .PHONY: compact-eco-floorplan-check compact-eco-check-overflow-pins compact-eco-check-slvt compact-eco-report-clocks \
-  compact-eco-scan-shift compact-eco-equiv
+  compact-eco-scan-shift compact-eco-equiv compact-eco-netlist-check
 
 # EXTRACTION AND VIEWS OF RELEASE 1.4
 # The spare list marks the cells that the ECO uses.

@@ -41,6 +41,20 @@ bev_splat_compact,setup_slack_ns,0.04161
 bev_splat_compact,synth_cells,58363
 bev_splat_compact,timed_endpoints,58814
 bev_splat_compact,wire_length_um,500744
+bev_splat_compact_eco,bench_lane_throughput,0.6291
+bev_splat_compact_eco,cell_area_um2,10973.4
+bev_splat_compact_eco,core_area_um2,21757
+bev_splat_compact_eco,die_area_um2,22852.2
+bev_splat_compact_eco,excepted_endpoints,4
+bev_splat_compact_eco,exceptions,4
+bev_splat_compact_eco,hold_slack_ns,0.00728
+bev_splat_compact_eco,max_delays_ns,0.4
+bev_splat_compact_eco,period_ns,0.94118
+bev_splat_compact_eco,power_mw,65.0016
+bev_splat_compact_eco,setup_slack_ns,0.04161
+bev_splat_compact_eco,synth_cells,58060
+bev_splat_compact_eco,timed_endpoints,58822
+bev_splat_compact_eco,wire_length_um,502419
 bev_splat_saturation,bench_lane_throughput,0.6291
 bev_splat_saturation,cell_area_um2,10930.6
 bev_splat_saturation,core_area_um2,26889.2

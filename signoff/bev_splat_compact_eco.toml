@@ -104,3 +104,58 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "reset pins change at any time and enter only two-flop synchronizers"
+
+# PLANTED FAULTS
+# Those of release 1.3 whose build this configuration runs: the RTL faults through the patched
+# copy of the sources, and the crossings fault through the start of release 1.3's layout. The
+# faults of pin placement, scan stitching and spare creation lie in release 1.3's own stages,
+# which this build takes as they are. Then three of the ECO's own.
+[[fault]]
+patch = "tests/faults/bank_forward_removed.patch"
+build = "make compact-eco-src"
+fails = "bench:run/test=forward"
+
+[[fault]]
+patch = "tests/faults/drain_sum_after_shift.patch"
+build = "make compact-eco-src"
+fails = "bench:run/test=checksum"
+
+[[fault]]
+patch = "tests/faults/product_ties_away.patch"
+build = "make compact-eco-src"
+fails = "bench:run/test=random"
+
+[[fault]]
+patch = "tests/faults/saturation_count_from_flag.patch"
+build = "make compact-eco-src"
+fails = "bench:run/test=saturation"
+
+# The crossings check reads only the netlist of the DEF, so the DEF written
+# after the power grid stands in for the final one and no placement is run.
+[[fault]]
+patch = "tests/faults/reset_sync_one_flop.patch"
+build = "make compact-layout-floorplan && cp build/compact/layout/5_power.def build/compact_eco/layout/final.def"
+fails = "crossings:synchroniser/rst_n"
+
+[[fault]]
+patch = "tests/faults/eco_gate_net_swapped.patch"
+command = "make compact-eco-netlist-check"
+says = "differs from the patched synthesis"
+needs = ["build/compact/layout/final.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/used_spare_unlisted.patch"
+build = "make compact-eco-netlist-check"
+command = "make compact-eco-floorplan-check CECO_USED=build/compact_eco/netlist_check/used_spares.txt"
+says = "is not on the used-spares list"
+needs = ["build/compact/layout/final.v", "build/compact/layout/5_power.def"]
+release = true
+
+[[fault]]
+patch = "tests/faults/eco_chain_report_stale.patch"
+build = "rm -f build/compact_eco/layout/reports/scan_chains.txt && make -o build/compact_eco/netlist/scan_chains.txt build/compact_eco/layout/reports/scan_chains.txt"
+command = "make compact-eco-scan-shift"
+says = "no path from net"
+needs = ["build/compact_eco/layout/final.v"]
+release = true
