@@ -398,3 +398,59 @@ outline was reviewed the same way and gave C1 to C4.
        each, 747 cells and 85.9 um2.
      - the floorplan check's spare-group count and largest distance to a
        group
+
+Review of the metal-only ECO
+----------------------------
+
+The plan of release 1.4 was reviewed against the requirements, the spare-cell
+plan, the register block, release 1.1's patch, the interface, the spare and scan
+scripts and checks, the testbench and the sign-off configurations of releases
+1.1 and 1.3. One serious and two minor faults were shown. Hold at FF on the new
+short paths, NOR-type gates per group, the scan insertion point against the
+lockup latch and the pairing of renamed spare flops in the equivalence check
+were raised without a failing case, and the plan says how each is handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Release 1.1's testbench fails on release 1.4 for more than the write
+       responses. The ``axi`` run writes random data to IRQ_ENABLE and expects
+       bits 2 to 0 back, its unmapped loop sets BUS_ERROR and then reads
+       IRQ_STATUS as 0x8 against 0, and it still expects SLVERR at 0x02C.
+       ``reset_axi`` and ``reset_both`` fail the same way.
+     - serious
+     - The patch changes the testbench's register model with the function and
+       lists each change run by run: SLVERR on read-only writes, IRQ_STATUS[3]
+       set by every expected SLVERR and cleared by W1C, IRQ_ENABLE[3],
+       REVISION, ``irq`` over bits 3 to 0, 0x02C out of the unmapped list and
+       read-back compares over bits 3 to 0. A ``bus_error`` run covers the new
+       function, the same-edge cases and a reset of the AXI domain alone.
+     - every testbench run on the patched RTL (``make compact-eco-sim``,
+       sign-off ``bench``), ``equiv`` and the own equivalence check of the
+       routed netlist
+   * - M2
+     - With only ``axi_rdata[0]`` given the 0x02C decode, a release that sets
+       REVISION to 2 needs a new decode term on ``axi_rdata[1]``, which no tie
+       move can make.
+     - minor
+     - Each of ``axi_rdata[3:0]`` gets an AOI21 with the 0x02C read on A1 and
+       a tie of its own on A2, the zero bits included.
+     - ``eco/bus_error.gates``, ``equiv`` on the routed database, the spare
+       list in ``views/1.4``
+   * - M3
+     - The goal on rerouted nets was set from the patch in one place and from a
+       first trial in another. A goal of about 100 from the patch fails if the
+       router also moves neighbouring wires, and one taken from a trial is
+       fitted to its result.
+     - minor
+     - Set before the first route at 1.5 times the nets that the patch touches
+       (95, so at most 142).
+     - sign-off ``goals`` on ``nets_rerouted``, with the touched count in the
+       run record

@@ -10,7 +10,8 @@ The measured figures below (clock insertion, hold at the ports, supply drop)
 are those of release 1.0, run 27 (*Release 1.0*), whose layout is the same
 as that of run 22 (*Sign-off at eight lanes*). Those of release 1.2 are given
 in its own section and come from runs 30 and 31, which agree. Those of
-release 1.3 come from run 33 (*Release 1.3: the compact outline*).
+release 1.3 come from run 33 (*Release 1.3: the compact outline*), and those of
+release 1.4 from run 35 (*Release 1.4: bus errors as a metal-only ECO*).
 
 Release 1.1
 -----------
@@ -180,6 +181,74 @@ the new load. A spare flop also needs its clock pin moved from the tie net to
 a leaf of ``clk`` or ``axi_clk``, whose tree was not built for it, and its
 ``SE`` pin to ``scan_en`` if it is to join a chain. The routing of such a fix
 was not tried on this layout.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with bus errors and a metal revision in the
+register block (*Interface of bev_splat*, sections *Registers* and *Bus
+errors*), made as a metal-only change from the layout's spare cells. Every base
+layer is release 1.3's: the same cells in the same places, the same outline,
+pins, pin order and supply mesh. The LEF is release 1.3's byte for byte, so the
+NPU's floorplan, wiring and bumps for release 1.3 serve release 1.4 unchanged.
+
+What software sees:
+
+* a write to any word other than CTRL, STATUS, IRQ_STATUS and IRQ_ENABLE now
+  answers SLVERR (a write to a read-only register answered OKAY before), and
+  changes nothing. Reads answer as before.
+* IRQ_STATUS[3] BUS_ERROR is set by every SLVERR, read or write, and
+  IRQ_ENABLE[3] routes it to ``irq``. A driver that writes read-only registers
+  on purpose must expect the error and clear the bit.
+* REVISION at 0x02C reads 1. Release 1.3 answers SLVERR there, so software can
+  tell the two apart. The ID register is unchanged.
+
+What changed in the masks: the layouts of releases 1.3 and 1.4 differ on M1 to
+M7 and V1 to V6, 13 masks (``scripts/gds_layer_diff.py`` on the two GDS files).
+The base layers, V0, V7, M8, V8 and M9 are the same. Of the 747 spare cells, 42
+in 13 groups are used, all south-east of the core's centre near the register
+block, and ``views/1.4/bev_splat_spares.txt`` marks each used cell with the
+gate or register that it implements. The other 705, 70 groups untouched and
+the free cells of the 13, remain for a later fix. REVISION takes each bit from
+a tie of its own: bit 0 from the tie-high cell of its group, bits 3 to 1 from
+tie-low cells (the A2 pins of the AOI21 cells listed as
+``rdata<bit>_revision_n``), so a later metal-only release sets its value by
+moving those four connections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - setup slack at SS, all paths and the register block's
+     - +41.6 ps and +272.5 ps
+     - +41.6 ps and +152.2 ps (``axi_araddr[3]`` to BUS_ERROR)
+   * - hold slack at FF, all paths and the register block's
+     - +7.3 ps and +11.4 ps
+     - +7.3 ps and +11.0 ps
+   * - mean clock insertion at the registers, ``axi_clk`` at SS and FF
+     - 273.1 and 160.8 ps (75 registers)
+     - 273.7 and 161.0 ps (77 registers)
+   * - clock-pin slew, worst
+     - 28.7 ps
+     - 28.7 ps
+   * - static drop on ``VDD`` (estimate)
+     - 2.61%
+     - 2.61%
+   * - power on the workload (estimate)
+     - 65.0 mW
+     - 65.0 mW
+   * - views
+     - ``views/1.3``
+     - ``views/1.4``, with the used spares marked
+
+The Liberty views of release 1.4 are written from its own layout. Against
+sign-off, its FF view reads 9.5 to 11.8 ps more hold slack at the inputs and
+9.7 to 12.0 ps less at the outputs (``make compact-eco-view-hold-compare`` on
+the views of run 35), so the 15 ps hold margin on the FF view covers release 1.4 too. Its
+views are built into ``build/compact_eco/views`` by ``make handoff`` (or ``make
+compact-eco-handoff``).
 
 Hand-off views
 --------------

@@ -4,7 +4,9 @@ Interface of bev_splat
 This note gives everything that can be seen at the ports of ``bev_splat``, with
 ``LANES`` at its value of 8. It is written so that a testbench can be built from
 it alone. Sizes that follow ``LANES`` are given as formulas. It describes
-release 1.1, and every item that release 1.1 adds to release 1.0 is marked.
+release 1.4. Every item that release 1.1 adds to release 1.0 is marked, and so is
+every item that release 1.4 adds or changes. Releases 1.2 and 1.3 have the
+function of release 1.1.
 
 Ports
 -----
@@ -304,12 +306,12 @@ writes.
      - IRQ_STATUS
      - W1C
      - 0
-     - [0] MISMATCH, [1] PASS_DONE, [2] SATURATED (release 1.1)
+     - [0] MISMATCH, [1] PASS_DONE, [2] SATURATED (release 1.1), [3] BUS_ERROR (release 1.4)
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] MISMATCH, [1] PASS_DONE, [2] SATURATED (release 1.1)
+     - [0] MISMATCH, [1] PASS_DONE, [2] SATURATED (release 1.1), [3] BUS_ERROR (release 1.4)
    * - 0x014
      - PASS_COUNT
      - RO
@@ -340,6 +342,11 @@ writes.
      - RO
      - 0
      - [12:0] bytes clipped in the last compared pass, 0 to 4,096 (release 1.1)
+   * - 0x02C
+     - REVISION
+     - RO
+     - 1
+     - [3:0] metal revision, 1 in release 1.4 (release 1.4)
    * - 0x040 + 8c
      - CAMERA_SUM_LO(c)
      - RO
@@ -351,18 +358,42 @@ writes.
      - 0
      - [15:0] channel 2, [31:16] channel 3
 
-In release 1.0, IRQ_STATUS and IRQ_ENABLE have only bits [1:0], and bit 2
-reads 0 and ignores writes. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
-not 0, one ``axi_clk`` cycle after the register changes.
+In release 1.0, IRQ_STATUS and IRQ_ENABLE have only bits [1:0], and in releases
+1.1 to 1.3 bits [2:0]. The missing bits read 0 and ignore writes. ``irq`` is
+high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0, over bits [3:0] in release 1.4,
+one ``axi_clk`` cycle after the registers change.
 
 Address bits 1 and 0 are ignored, so an access goes to the word that holds its
-byte address. Every other word address in 0x000 to 0xFFC is unmapped. A read from it returns
-SLVERR with data 0, and a write to it returns SLVERR and changes nothing. A
-write to a read-only register returns OKAY and changes nothing. Release 1.0
+byte address. Every other word address in 0x000 to 0xFFC is unmapped. A read
+from it returns SLVERR with data 0. A read of a listed register returns OKAY.
+
+In release 1.4 a write to CTRL, STATUS, IRQ_STATUS or IRQ_ENABLE returns OKAY,
+and a write to any other word, read-only or unmapped, returns SLVERR and changes
+nothing. In releases 1.0 to 1.3 a write to a read-only register returns OKAY and
+a write to an unmapped word SLVERR, and neither changes anything. Release 1.0
 leaves 0x028 unmapped. In release 1.1 it holds the read-only SAT_COUNT, and the
-unmapped words below the camera sums are 0x02C to 0x03C. Byte strobes apply to
-CTRL, STATUS, IRQ_STATUS and IRQ_ENABLE, so a field changes only where its
-byte's strobe is 1.
+unmapped words below the camera sums are 0x02C to 0x03C. Release 1.4 maps
+REVISION at 0x02C, so they are 0x030 to 0x03C. Byte strobes apply to CTRL,
+STATUS, IRQ_STATUS and IRQ_ENABLE, so a field changes only where its byte's
+strobe is 1. A write with no strobe set to one of these words returns OKAY.
+
+Bus errors (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+IRQ_STATUS.BUS_ERROR is set at the ``axi_clk`` edge at which the block loads a
+response with SLVERR, for a read (at the edge that takes AR) or a write (at the
+edge that takes the later of AW and W). A read error and a write error at one
+edge set it once. It stays set until software writes 1 to bit 3 of IRQ_STATUS
+with strobe 0 set. A W1C of bit 3 and a new bus error at the same edge leave the
+bit set, as for the other bits. A read of IRQ_STATUS taken at the edge of a new
+error returns the value from before that edge, and the next read shows the bit.
+A read or write that returns OKAY never sets it. IRQ_ENABLE.BUS_ERROR gates it
+onto ``irq`` as the other enable bits do.
+
+REVISION reads the metal revision of the layout in [3:0] and 0 in [31:4]. It is
+1 in release 1.4. It is a constant of the layout: each of its four bits is taken
+from a tie cell of its own, so that a later metal-only release can change the
+value by moving tie connections alone. No reset changes it.
 
 AXI4-Lite behaviour
 -------------------
@@ -383,6 +414,9 @@ AXI4-Lite behaviour
 * A write to IRQ_ENABLE and a SATURATED event at the same edge both take effect
   (release 1.1), and ``irq`` follows one ``axi_clk`` cycle after the registers
   change.
+* A W1C of IRQ_STATUS.BUS_ERROR and an SLVERR response loaded at the same edge
+  leave the bit set, and a read of IRQ_STATUS at that edge returns the old value
+  (release 1.4).
 * A read of SAT_COUNT whose AR is taken at the ``clk`` edge that copies the
   count returns the count of the previous pass, by the read rule above
   (release 1.1).
@@ -425,12 +459,14 @@ until the second rising edge after it rises. Both clocks must run during reset.
        so a reset during a drain loses the count of that pass and SAT_COUNT
        reads 0 after it. After release the tile is written to zero (128
        cycles, STATUS.CLEARING) and then ``up_ready`` rises. AXI registers keep
-       their values. An event on its way to the AXI domain in the cycles of the
+       their values, IRQ_STATUS.BUS_ERROR and IRQ_ENABLE.BUS_ERROR included
+       (release 1.4). An event on its way to the AXI domain in the cycles of the
        reset may be lost.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - Clears CTRL.SHIFT, STATUS.MISMATCH, IRQ_STATUS, IRQ_ENABLE and any AXI
-       transfer in progress, and drives ``irq`` low. A pending INJECT request
+     - Clears CTRL.SHIFT, STATUS.MISMATCH, IRQ_STATUS, IRQ_ENABLE (with their
+       BUS_ERROR bits in release 1.4) and any AXI transfer in progress, and
+       drives ``irq`` low. An access refused during the reset sets no bus error. A pending INJECT request
        is kept. The core keeps running. SAT_COUNT and the count of a pass
        being drained are kept (release 1.1).
        An event that reaches the AXI domain while it is in reset is lost.

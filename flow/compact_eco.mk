@@ -212,8 +212,16 @@ compact-eco-scan-shift:
 compact-eco-equiv:
 	$(EQUIV) --netlist $(CECO_LAYOUT)/final.v --renamed $(CECO_NETLIST)/renamed.txt --stages $(CECO_SYNTH_DIR)/stages --work $(CECO_DIR)/equiv $(CECO_RTL)
 
+# The metal and via layers whose shapes differ from release 1.3's GDS, the masks that the ECO
+# costs.
+compact-eco-masks:
+	$(PYTHON) scripts/gds_layer_diff.py --before $(CECO_START)/final.gds --after $(CECO_LAYOUT)/final.gds \
+	  $(addprefix --lef ,$(filter-out $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(cell_lefs))) \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp > $(CECO_LAYOUT)/reports/mask_layers.txt
+	@cat $(CECO_LAYOUT)/reports/mask_layers.txt
+
 CECO_OWN_CHECKS = compact-eco-floorplan-check compact-eco-check-overflow-pins compact-eco-check-slvt \
-  compact-eco-report-clocks compact-eco-xcheck compact-eco-scan-shift compact-eco-equiv
+  compact-eco-report-clocks compact-eco-xcheck compact-eco-scan-shift compact-eco-equiv compact-eco-masks
 
 compact-eco-checks: compact-eco-layout
 	@status=0; \
@@ -221,7 +229,7 @@ compact-eco-checks: compact-eco-layout
 	exit $$status
 
 .PHONY: compact-eco-floorplan-check compact-eco-check-overflow-pins compact-eco-check-slvt compact-eco-report-clocks \
-  compact-eco-scan-shift compact-eco-equiv compact-eco-netlist-check
+  compact-eco-scan-shift compact-eco-equiv compact-eco-netlist-check compact-eco-masks
 
 # EXTRACTION AND VIEWS OF RELEASE 1.4
 # The spare list marks the cells that the ECO uses.
@@ -263,3 +271,11 @@ compact-eco-signoff: views
 compact-eco-ci: views
 	$(MAKE) compact-eco-src
 	signoff run $(CECO_CONFIG) --only lock,design,bench --out build/signoff/ci_compact_eco
+
+# HOLD AT THE PORTS FROM THE FF VIEW
+compact-eco-view-hold-compare:
+	$(MAKE) view-hold-compare VIEW_HOLD_LIB=$(CECO_VIEWS)/bev_splat_ff.lib \
+	  VIEW_HOLD_SIGNOFF=build/signoff/bev_splat_compact_eco/timing/func/FF \
+	  VIEW_HOLD_REPORT=$(CECO_LAYOUT)/logs/view_hold_ff.txt
+
+.PHONY: compact-eco-view-hold-compare

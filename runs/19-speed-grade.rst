@@ -262,7 +262,7 @@ Release run
 
 Run 31: ``make signoff`` on a fresh clone of commit e1eb804 with an empty
 ``build/`` rebuilt all three layouts and ran every own check on each, which
-passed. It took 77 minutes. The final DEFs are byte-identical to the earlier
+passed. It took 77 minutes on the machine's 15 cores. The final DEFs are byte-identical to the earlier
 builds: release 1.0 b1922fbe... (run 27), release 1.1 d4aa6642... (run 29)
 and the grade 77560869... (run 30). Every sign-off figure of the grade
 equals run 30's. ``--release`` on the same clone then ran the two faults that

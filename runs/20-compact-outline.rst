@@ -254,7 +254,7 @@ Release run
 -----------
 
 Run 34 is ``make signoff`` on a fresh clone of commit 892eb72 with an empty
-``build/`` and an empty ``HOME``, which took 100 minutes:
+``build/`` and an empty ``HOME``, which took 100 minutes on the machine's 15 cores:
 
 .. code-block:: text
 
@@ -281,7 +281,7 @@ RTL, which was proved:
    SCAN PASS
 
 ``signoff run signoff/bev_splat_compact.toml --release`` on that clone then
-passed with nothing open, in 16 minutes:
+passed with nothing open, in 16 minutes on 15 cores:
 
 .. code-block:: text
 

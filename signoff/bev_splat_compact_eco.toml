@@ -146,8 +146,7 @@ release = true
 
 [[fault]]
 patch = "tests/faults/used_spare_unlisted.patch"
-build = "make compact-eco-netlist-check"
-command = "make compact-eco-floorplan-check CECO_USED=build/compact_eco/netlist_check/used_spares.txt"
+command = "make compact-eco-netlist-check && make compact-eco-floorplan-check CECO_USED=build/compact_eco/netlist_check/used_spares.txt"
 says = "is not on the used-spares list"
 needs = ["build/compact/layout/final.v", "build/compact/layout/5_power.def"]
 release = true
