@@ -93,10 +93,23 @@ Sign-off
 --------
 
 The first whole sign-off with ``--record`` passed every check but
-``faults``, whose five copies of the project found no space on the disk.
-Old builds were removed, and the ``--release`` run then passed (see Release
-run below). Before and after, from the sign-off runs of release 1.3 (run 33)
-and release 1.4 (run 35):
+``faults``, whose five copies of the project found no space on the disk. Old
+builds were removed. The first ``--release`` run then caught seven of the
+eight faults. The eighth, a used spare left off the list, failed on the clean
+copy too, because the fault's list was written by its build step, which the
+clean copy does not run; its command now writes the list itself (commit
+1d77cc3). The next ``--release`` run passed with nothing open:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 249 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 247 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bev_splat_compact_eco: 32 passed; not applicable: antenna, levels
+
+Before and after, from the sign-off runs of release 1.3 (run 33) and release
+1.4 (run 35):
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +156,9 @@ read error and the BUS_ERROR update to the new flop, with 152 ps to spare
 after the 850 ps input budget. No new path needed a hold fix, so no spare
 buffer was used.
 
-The project's own checks on the ECO's layout all passed:
+The project's own checks on the ECO's layout all passed, the equivalence of
+its routed netlist with the patched RTL included (its verdict line is in
+``tools/README.rst``):
 
 .. code-block:: text
 
@@ -154,7 +169,6 @@ The project's own checks on the ECO's layout all passed:
    XCHECK PASS: 408 samples, every control output known
    chain 6: 1774 flops, 1 lockup latches, non-inverting, 3563 bits returned after 1774 cycles: pass
    SCAN PASS
-   equiv: eqcheck ended with 0, equivalent
 
 The own equivalence check first ended with no answer: the equivalence tool
 pairs registers by name, and the two spare flops kept theirs. Its wrapper now

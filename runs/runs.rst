@@ -359,3 +359,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,973
      - 20-compact-outline
+   * - 35
+     - release 1.4, the metal-only ECO on run 33's database: 40 spare gates and 2 spare flops in 13 groups, commit bcc926a (faults fixed in 1d77cc3)
+     - SIGNOFF PASS, ``--release``; 97 nets rerouted, 0 cells changed
+     - +41.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,973
+     - 21-metal-eco
