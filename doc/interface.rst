@@ -466,8 +466,8 @@ until the second rising edge after it rises. Both clocks must run during reset.
      - 4 ``axi_clk`` cycles
      - Clears CTRL.SHIFT, STATUS.MISMATCH, IRQ_STATUS, IRQ_ENABLE (with their
        BUS_ERROR bits in release 1.4) and any AXI transfer in progress, and
-       drives ``irq`` low. An access refused during the reset sets no bus error. A pending INJECT request
-       is kept. The core keeps running. SAT_COUNT and the count of a pass
+       drives ``irq`` low. An access refused during the reset sets no bus
+       error. A pending INJECT request is kept. The core keeps running. SAT_COUNT and the count of a pass
        being drained are kept (release 1.1).
        An event that reaches the AXI domain while it is in reset is lost.
 
