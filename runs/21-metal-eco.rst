@@ -6,7 +6,8 @@ read-only words, the BUS_ERROR bits of IRQ_STATUS and IRQ_ENABLE and a
 REVISION register, built from release 1.3's spare cells. Run 35 is the first
 ECO and its sign-off, on the flow of commit bcc926a with the documents of the
 following commits. It passed every check at its first route, so no second
-layout was made.
+layout was made. Run 36 repeats it from a fresh clone, with releases 1.0 to
+1.3 (section Release run).
 
 .. image:: images/compact-eco-1.4.png
 
@@ -178,6 +179,39 @@ from the list that the netlist patch writes, and the proof passed.
 The testbench's 12 runs passed on the patched RTL in the simulator and at
 sign-off (``bench`` 16 of 16, throughput 0.629), with coverage and mutants
 passing under the new configuration.
+
+Release run
+-----------
+
+Run 36 is ``make signoff`` on a fresh clone of commit 1d77cc3 with an empty
+``build/`` and an empty ``HOME``, which took 112 minutes on the machine's 15
+cores:
+
+.. code-block:: text
+
+   SIGNOFF PASS bev_splat: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS bev_splat_saturation: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_1200: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_compact: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_compact_eco: 32 passed; not applicable: antenna, levels
+
+Every own check passed on all five layouts. The final DEFs of releases 1.0
+to 1.3 were the same, byte for byte, as before (SHA-256 b1922fbe...,
+d4aa6642..., 77560869... and 5fc9e418...), and that of release 1.4 equals run
+35's (1e610132...), so every figure above holds for run 36.
+``signoff run signoff/bev_splat_compact_eco.toml --release`` on that clone
+then passed with nothing open, in 15 minutes on 15 cores:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 225 s
+   PASS  equiv        6 of 6 items passed, 272 s
+   PASS  faults       8 of 8 items passed, 201 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bev_splat_compact_eco: 32 passed; not applicable: antenna, levels
+
+A fresh clone of 1d77cc3 with an empty ``HOME`` gave ``ci: 11 passed, 0
+failed`` in 10.6 minutes on 15 cores, beside run 36.
 
 Not run or not checked
 ----------------------

@@ -369,3 +369,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,973
      - 21-metal-eco
+   * - 36
+     - release 1.4, commit 1d77cc3, from a fresh clone with all five releases, then ``--release``
+     - SIGNOFF PASS for all five releases, release
+     - +41.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,973
+     - 21-metal-eco

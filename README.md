@@ -9,7 +9,8 @@ INT8 on a 256-bit stream, and per-camera checksums are compared with the
 drained sums. The block is one flat ASAP7 macro with eight
 `fakeregfile_128x64` SRAMs, closed at 1.0625 GHz at SS with 5% OCV, at
 1.2 GHz in the faster grade of release 1.2, and on a smaller outline with
-spare cells in release 1.3.
+spare cells in release 1.3, whose metal-only ECO adds bus errors and a metal
+revision in release 1.4.
 
 ![Layout](runs/images/layout.png)
 
@@ -57,6 +58,19 @@ PASS bev_splat_compact: 32 passed`. `signoff run
 signoff/bev_splat_compact.toml --release` on the same layout passed with
 nothing open, faults 8 of 8 (run 34, `runs/20-compact-outline.rst`). Its
 final DEF and figures equal those of the development run 33.
+
+**Release 1.4: bus errors as a metal-only ECO, SIGNOFF PASS.** Release 1.4
+adds SLVERR on writes to read-only words, BUS_ERROR bits in IRQ_STATUS and
+IRQ_ENABLE and a REVISION register, wired from 42 spare cells of release 1.3's
+routed layout with no cell added, removed, moved or resized and 97 nets
+rerouted. `make signoff` on a fresh clone of commit 1d77cc3 with an empty
+`build/` took 112 minutes on the machine's 15 cores. It rebuilt releases 1.0
+to 1.3 to their earlier final DEFs and gave `SIGNOFF PASS` for all four, then
+built the ECO, ran its own checks, which passed, and gave `SIGNOFF PASS
+bev_splat_compact_eco: 32 passed`. `signoff run
+signoff/bev_splat_compact_eco.toml --release` on the same layout passed with
+nothing open, faults 8 of 8 (run 36, `runs/21-metal-eco.rst`). Its final DEF
+and figures equal those of the development run 35.
 
 ## Targets and results
 
@@ -142,6 +156,26 @@ Release 1.3, runs 33 and 34 (commit 892eb72), where it differs from release 1.1:
 | power on the workload | | 65.0 mW, 33.2 mW of it in the SRAMs (estimate) | sign-off `power` |
 | clock insertion at the registers, SS and FF | | `clk` 266.5 and 158.7 ps, `axi_clk` 273.1 and 160.8 ps | own report `report_clocks.tcl` |
 
+Release 1.4, the metal-only ECO on release 1.3 (run 35 on commit bcc926a, repeated by run 36 on a fresh clone of 1d77cc3 with the same final DEF):
+
+| Target | Specification | Measured | Judged by |
+|---|---|---|---|
+| metal-only change | every cell, the outline, ports, pins, pin order and the M8, V7, V8 and M9 supply layers of release 1.3 kept | 0 changes; 0 cells added, removed, moved or resized | sign-off `frozen`, `goals` |
+| rerouted nets | at most 1.5 times the 95 that the patch touches (142) | 97 | sign-off `goals` |
+| function | bus errors, BUS_ERROR bits, REVISION; equal to the patched RTL | proved before and after routing | sign-off `equiv`, own check with the equivalence tool |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 941.18 ps | setup slack +41.6 ps, +152.2 ps on the register block | sign-off `slack` |
+| hold at SS and FF | no negative slack | +7.3 ps, +11.0 ps on the register block | sign-off `slack` |
+| static drop per rail, release 1.3's bumps | at most 3% | VDD 2.61%, VSS 2.54% (estimate) | sign-off `ir` |
+| global-route overflow, pin order unchanged | 0 | 0, 583 pins in the recorded order | own check `check_overflow_pins.py` |
+| SLVT share | at most 28% of cells | 2.6% | own check `check_slvt.py` |
+| clock-pin slew, every corner and mode | at most 60 ps at TT | 28.7 ps | sign-off `clocks` |
+| sustained throughput, bit-exact | at least 0.55 | 0.629 | sign-off `goals` |
+| spare cells used | spare types only, listed | 40 gates and 2 flops in 13 groups, 705 cells left | own check `check_floorplan.py` |
+| masks changed against release 1.3 | reported | 13: M1 to M7, V1 to V6 | own report `gds_layer_diff.py` |
+| planted faults | each caught | 8 of 8, 3 of them at a release | sign-off `faults` |
+| power on the workload | | 65.0 mW (estimate) | sign-off `power` |
+| clock insertion at the registers, SS and FF | | `axi_clk` 273.7 and 161.0 ps (77 registers) | own report `report_clocks.tcl` |
+
 The locked limits give `cells = 100000` and judge the count against 1.5 times
 that. The figure is a ceiling of twice the planned estimate, so that the
 synthesis settings cannot fail the size check; it is not the estimate. The
@@ -213,12 +247,46 @@ committed in `views/1.3`. Releases 1.0 to 1.2 still rebuild to their final
 DEFs byte for byte. The new outline, pin places, bumps and the use of the
 spare cells are in `doc/integration.rst`.
 
+## Release 1.4
+
+Release 1.4 is release 1.3's routed database with the change of
+`eco/bus_error.patch` (RTL, testbench model and the `bus_error` run), built in
+`build/compact_eco` (`flow/compact_eco.mk`). The layout change is written in
+spare-cell types in `eco/bus_error.gates`; `scripts/metal_eco.py` puts each
+gate on a free spare near its pins, compares the patched netlist with the
+patched synthesis and writes the patch, the chain report and the list of used
+spares; `flow/metal_eco.tcl` rewires the spares and routes the touched nets
+again. Its design description is `compact_eco/design.json`, its configuration
+`signoff/bev_splat_compact_eco.toml`, and its views and the spare list with
+the used cells marked are committed in `views/1.4`. Releases 1.0 to 1.3 still
+rebuild to their final DEFs byte for byte. What software sees and which masks
+changed are in `doc/integration.rst`.
+
 ## What is closed and what is open
 
 Closed: the whole sign-off passes, at a release too, inside the locked
 outline, and the hand-off views are built and held to the committed ones. The
 RTL is frozen at eight lanes at commit c4bed36, with the outline above. An RTL
 or outline change needs a reason from a report, a review or a failing test.
+
+Release 1.4 closed: all five releases pass sign-off from one fresh clone,
+release 1.4 at a release too. The change is metal-only (sign-off `frozen`:
+the same cells in the same places, the M8, V7, V8 and M9 supply layers
+unchanged), its routed netlist is proved equal to the patched synthesis and
+to the patched RTL, and every run of the patched testbench passes. The spare
+cells that it uses are listed, marked in `views/1.4` and checked.
+
+Release 1.4 open:
+
+* The change costs 13 masks (M1 to M7, V1 to V6). A route that holds release
+  1.3's wires and keeps the new nets to low layers could save some of them,
+  and was not tried.
+* 705 spare cells remain, 70 groups untouched. The used groups lie around
+  the register block, so a later fix there has fewer spares at hand.
+* The drop and power figures still rest on 4 mW per SRAM.
+* The `rtl` check leaves the same checksum compare points to random cycles as
+  release 1.3. `equiv` proves the routed netlist against the patched
+  synthesis, and the own check proves it against the patched RTL.
 
 Release 1.3 closed: all four releases pass sign-off from one fresh clone,
 the compact outline at a release too. It passes inside the locked
@@ -234,8 +302,8 @@ Release 1.3 open:
 * The `rtl` check left 69 of 44,004 checksum compare points to random cycles,
   as in releases 1.1 and 1.2. `equiv` and the own equivalence check prove the
   routed netlist.
-* The spare cells were placed and checked, but no metal-only fix was routed
-  with them.
+* The spare cells were placed and checked. Release 1.4 is the first
+  metal-only fix routed with them.
 * The crossbar band reaches about 90 to 100% of the guide capacity south of
   the density box, and the south pins 105% at x = 74 um, with no overflow.
 
@@ -313,11 +381,17 @@ Planted faults, each in a copy of the project, by a patch in `tests/faults/`:
 | two ports of the south order swapped in the pin script (release only) | own floorplan check |
 | the scan link through the lockup latch skipped in the stitching (release only) | own scan shift simulation |
 | one spare-cell group left out of the grid (release 1.3, release only) | own floorplan check |
+| a net swapped in release 1.4's gate list (release only) | the netlist patch's comparison with the patched synthesis |
+| a used spare left off release 1.4's list of used spares (release only) | own floorplan check |
+| release 1.3's chain report kept for release 1.4's layout (release only) | own scan shift simulation |
 
 Release 1.1's configuration adds the count taken from the drain's saturation
 flag, caught by the `saturation` run. The grade's configuration carries all
 seven, built on the grade's sources and layout, and the compact outline's
-carries the same seven and the missing spare group.
+carries the same seven and the missing spare group. Release 1.4's carries the
+four RTL faults and the synchronizer fault, built on its patched sources, and
+its own three; the faults of pin placement, stitching and spare creation lie
+in stages of release 1.3 that release 1.4 takes as they are.
 
 ## Repository
 
@@ -325,7 +399,7 @@ carries the same seven and the missing spare group.
 |---|---|
 | `rtl/` | the RTL, one module per file, with wrappers for the SRAM, clock gate and reset synchronizer |
 | `models/` | the simulation model of the SRAM with the LEF's pins |
-| `tb/` | the self-checking testbench (ten runs; eleven with the patch of release 1.1) |
+| `tb/` | the self-checking testbench (ten runs; eleven with the patch of release 1.1, twelve with that of release 1.4) |
 | `model/` | the bit-exact reference model and the cycle model of the contribution path |
 | `tests/` | the model's tests, the generated replay cases, the four-state reset check and the planted faults |
 | `constraints/` | SDC for the `func` and `shift` modes and for the layout flow |
@@ -335,10 +409,11 @@ carries the same seven and the missing spare group.
 | `tools/` | which tool runs each step, with versions and settings (`tools/README.rst`) |
 | `doc/` | the plan, the interface, the integration notes and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed hand-off LEF and Liberty views, those of release 1.1 in `views/1.1`, of release 1.2 in `views/1.2` and of release 1.3 in `views/1.3` |
-| `eco/` | the patch of release 1.1 and the description of the patched design |
+| `views/` | the committed hand-off LEF and Liberty views, those of release 1.1 in `views/1.1`, of release 1.2 in `views/1.2`, of release 1.3 in `views/1.3` and of release 1.4 in `views/1.4` |
+| `eco/` | the patches of releases 1.1 and 1.4, the description of release 1.1's patched design, and release 1.4's logic in spare gates |
 | `grade/` | the description of the 1.2 GHz grade |
 | `compact/` | the description and frozen outline of the compact release 1.3 |
+| `compact_eco/` | the description of release 1.4 |
 
 ## Building and testing
 
@@ -349,11 +424,11 @@ stage reruns only when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run |
-| `make signoff` | for releases 1.0, 1.1, 1.2 and 1.3, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run, and release 1.4's patched bench under its own configuration |
+| `make signoff` | for releases 1.0 to 1.4, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
 | `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
-| `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1, 1.2 and 1.3 into `build/eco/views`, `build/grade/views` and `build/compact/views` |
+| `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 to 1.4 into `build/eco/views`, `build/grade/views`, `build/compact/views` and `build/compact_eco/views` |
 | `make handoff-update` | `make handoff`, then the LEF and Liberty copied into `views/` for a commit |
 | `make view-hold-compare` | hold at the ports from the FF view beside sign-off's FF figures |
 | `make sim` | the testbench runs in the simulator |
@@ -366,3 +441,6 @@ stage reruns only when the content of its inputs changes.
 | `make compact-final`, `make compact-checks`, `make compact-signoff` | release 1.3: the compact outline's sources, synthesis and layout, its own checks (the floorplan check on the placed and the final DEF), and its sign-off |
 | `make compact-handoff-update` | the release 1.3 views and spare-cell list, copied into `views/1.3` |
 | `make compact-power-sources`, `make compact-outline-freeze` | the compact outline's bump feed points and its frozen rows and sites, from its own layout |
+| `make compact-eco-layout`, `make compact-eco-checks`, `make compact-eco-signoff` | release 1.4: the patched sources and synthesis, the netlist patch, the metal-only layout with its GDS and picture, its own checks (floorplan with the used spares, overflow, SLVT, clocks, reset check, scan shift, equivalence, changed masks), and its sign-off |
+| `make compact-eco-sim`, `make compact-eco-prove` | release 1.4's testbench runs on the patched RTL, and the patched netlist proved against the patched RTL before routing |
+| `make compact-eco-handoff-update`, `make compact-eco-view-hold-compare` | the release 1.4 views and marked spare list, copied into `views/1.4`; hold at the ports from its FF view |
