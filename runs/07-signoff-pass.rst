@@ -65,6 +65,7 @@ Notes from the run that are not failures:
 * The kit has no LVS deck and no antenna rules. LVS traced metal and vias to
   the cells' pins, and DRC ran on 58 of the 288 windows of 10 um.
 * Four mutants survived while the bars passed (93% and 90%). They are listed
-  in the README with what was done about each.
+  in *Releases of bev_splat*, section *Release 1.0*, with what was done about
+  each.
 
 .. image:: images/layout.png
