@@ -75,6 +75,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 -include flow/grade.mk
 -include flow/compact.mk
 -include flow/compact_eco.mk
+-include flow/power_groups.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,
