@@ -76,6 +76,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 -include flow/compact.mk
 -include flow/compact_eco.mk
 -include flow/power_groups.mk
+-include flow/viewfix.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,
