@@ -35,7 +35,8 @@ compact_settings = $(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPL
   $(if $(filter-out flow/outline.tcl,$(OUTLINE_FILE)),OUTLINE_FILE=$(abspath $(OUTLINE_FILE))) \
   $(if $(SPARE_PITCH),SPARE_PITCH=$(SPARE_PITCH)) \
   $(if $(END_BANK_STRAPS),END_BANK_STRAPS=$(END_BANK_STRAPS))
-layout_settings = $(strip $(grade_settings) $(compact_settings))
+lowpower_settings = $(if $(CLOCK_CLUSTER_BUFFER),CLOCK_CLUSTER_BUFFER=$(CLOCK_CLUSTER_BUFFER))
+layout_settings = $(strip $(grade_settings) $(compact_settings) $(lowpower_settings))
 
 define stage_inputs
 $(STAMP_DIR)/$(1).sha: $(2) FORCE
@@ -75,8 +76,10 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 -include flow/grade.mk
 -include flow/compact.mk
 -include flow/compact_eco.mk
--include flow/power_groups.mk
+-include flow/lowpower.mk
+-include flow/lockstep.mk
 -include flow/viewfix.mk
+-include flow/power_groups.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,
