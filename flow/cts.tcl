@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_clock_pins]]]"
 
+if {[info exists ::env(CLOCK_CLUSTER_BUFFER)]} {
+  source [file dirname [info script]]/clock_clusters.tcl
+}
+
 # CLOCK TREES
 set tree_args {}
 if {[info exists ::env(CTS_ARGS)]} { set tree_args $::env(CTS_ARGS) }
