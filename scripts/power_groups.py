@@ -409,10 +409,10 @@ def gate_label(rows):
     return f"for {group}, {row}" if row else f"for {group}"
 
 
-def group_run(power_path, netlist_path, limits_path, report_path):
+def group_run(power_path, netlist_path, limits_path, report_path, period=None):
     power = read_power(power_path)
     inputs, instances = read_netlist(netlist_path)
-    figures = read_report(report_path)
+    figures = read_report(report_path, period)
     macro_mw = read_limits(limits_path) if limits_path else {}
 
     missing = [name for name, (cell, _) in power.items() if name not in instances and not PHYSICAL.match(cell)]
@@ -519,12 +519,15 @@ def trace_root(name, tree, instances, roots):
     return node, gate
 
 
-def read_report(path):
+def read_report(path, period=None):
     try:
         figures = json.loads(Path(path).read_text())["figures"]
         needed = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw",
-                  "combinational_power_mw", "leakage_power_mw", "period_ns"]
-        return {key: float(figures[key]) for key in needed}
+                  "combinational_power_mw", "leakage_power_mw"]
+        result = {key: float(figures[key]) for key in needed}
+        # A run of the power check alone gives no period, which --period then gives.
+        result["period_ns"] = float(figures["period_ns"]) if "period_ns" in figures else float(period)
+        return result
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise GroupError(f"{path}: no sign-off power figures ({type(error).__name__}: {error})")
 
@@ -699,6 +702,7 @@ def main():
     parser.add_argument("--limits", nargs="+", default=[], help="limits TOML with power.macro_mw, one for all or one a run")
     parser.add_argument("--report", nargs="+", default=[], help="sign-off report.json (default: ../report.json of the table)")
     parser.add_argument("--label", nargs="+", default=[], help="name of each run")
+    parser.add_argument("--period", type=float, help="core clock period in ns, for a report that gives none")
     parser.add_argument("--output", help="also write the tables to this file, only when every check passes")
     args = parser.parse_args()
 
@@ -719,7 +723,7 @@ def main():
     runs = []
     try:
         for index in range(count):
-            run = group_run(args.power[index], args.netlist[index], limits[index], reports[index])
+            run = group_run(args.power[index], args.netlist[index], limits[index], reports[index], args.period)
             runs.append(run)
             lines += run_table(labels[index], run)
             text, wrong = reconcile(labels[index], run)
