@@ -6,7 +6,9 @@ This note gives everything that can be seen at the ports of ``bev_splat``, with
 it alone. Sizes that follow ``LANES`` are given as formulas. It describes
 release 1.4. Every item that release 1.1 adds to release 1.0 is marked, and so is
 every item that release 1.4 adds or changes. Releases 1.2 and 1.3 have the
-function of release 1.1.
+function of release 1.1. Release 1.5 has the function of release 1.4 at every
+port in every cycle, including the value of ``dr_data`` while ``dr_valid`` is low,
+and changes only its clock gating.
 
 Ports
 -----
@@ -346,7 +348,7 @@ writes.
      - REVISION
      - RO
      - 1
-     - [3:0] metal revision, 1 in release 1.4 (release 1.4)
+     - [3:0] revision of the function and register map, 1 in releases 1.4 and 1.5 (release 1.4)
    * - 0x040 + 8c
      - CAMERA_SUM_LO(c)
      - RO
@@ -390,10 +392,13 @@ error returns the value from before that edge, and the next read shows the bit.
 A read or write that returns OKAY never sets it. IRQ_ENABLE.BUS_ERROR gates it
 onto ``irq`` as the other enable bits do.
 
-REVISION reads the metal revision of the layout in [3:0] and 0 in [31:4]. It is
-1 in release 1.4. It is a constant of the layout: each of its four bits is taken
-from a tie cell of its own, so that a later metal-only release can change the
-value by moving tie connections alone. No reset changes it.
+REVISION reads the revision of the function and register map that software
+sees in [3:0] and 0 in [31:4]. It is not a revision of the layout: release 1.5,
+laid out anew with the function of release 1.4, also reads 1, and a later fix
+that changes the function takes the next value on either layout. Each of its
+four bits is taken from a tie cell of its own with its own read term, so that a
+metal-only release can set any value from 0 to 15 by moving tie connections
+alone. No reset changes it.
 
 AXI4-Lite behaviour
 -------------------
