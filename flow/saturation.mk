@@ -24,7 +24,7 @@ ECO_COMMITTED_VIEWS = views/1.1
 # PATCHED SOURCES
 # The copy is made anew whenever the patch or a source changes, and the patch must apply
 # exactly: an offset, fuzz or reject fails the target.
-ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.py tests/*.py tests/cases/*))
+ECO_SOURCES = $(RTL_FILES) $(sort $(wildcard tb/*.sv model/*.py tests/*.py tests/cases/*.hex))
 $(eval $(call stage_inputs,eco_src,$(ECO_PATCH_FILE) $(ECO_SOURCES)))
 
 eco-src: $(ECO_SRC)/applied
