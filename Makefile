@@ -26,8 +26,9 @@ all: synth
 # new file dates redoes nothing that a restored build/ already holds.
 # Use: $(eval $(call stage_inputs,NAME,FILES))
 # A build of the 1.2 GHz grade sets STAMP_DIR to its own folder and CORE_PERIOD_PS to its
-# period, which then counts as an input too. The compact outline of release 1.3 sets the
-# layout settings below, which reach only the layout stages.
+# period, which then counts as an input too. The compact outline of release 1.3 and the clock
+# clusters and crossbar box of release 1.5 set the layout settings below, which reach only the
+# layout stages.
 STAMP_DIR ?= build
 grade_settings = $(if $(CORE_PERIOD_PS),CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 OUTLINE_FILE ?= flow/outline.tcl
@@ -35,7 +36,8 @@ compact_settings = $(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPL
   $(if $(filter-out flow/outline.tcl,$(OUTLINE_FILE)),OUTLINE_FILE=$(abspath $(OUTLINE_FILE))) \
   $(if $(SPARE_PITCH),SPARE_PITCH=$(SPARE_PITCH)) \
   $(if $(END_BANK_STRAPS),END_BANK_STRAPS=$(END_BANK_STRAPS))
-lowpower_settings = $(if $(CLOCK_CLUSTER_BUFFER),CLOCK_CLUSTER_BUFFER=$(CLOCK_CLUSTER_BUFFER))
+lowpower_settings = $(if $(CLOCK_CLUSTER_BUFFER),CLOCK_CLUSTER_BUFFER=$(CLOCK_CLUSTER_BUFFER)) \
+  $(if $(CROSSBAR_BOX),CROSSBAR_BOX=$(CROSSBAR_BOX)) $(if $(RECOVERY_MARGINS),RECOVERY_MARGINS=$(RECOVERY_MARGINS))
 layout_settings = $(strip $(grade_settings) $(compact_settings) $(lowpower_settings))
 
 define stage_inputs
@@ -80,6 +82,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 -include flow/lockstep.mk
 -include flow/viewfix.mk
 -include flow/power_groups.mk
+-include flow/timing_list_1.3.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,

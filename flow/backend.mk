@@ -60,7 +60,7 @@ endef
 # STAGES
 $(eval $(call backend_stage,cts,cts,9_cts,$(LAYOUT_DIR)/8_detail_place.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) scripts/report_clocks.tcl flow/clock_clusters.tcl))
 $(eval $(call backend_stage,groute,route_global,10_groute,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call backend_stage,droute,route_detail,final,$(LAYOUT_DIR)/10_groute.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call backend_stage,droute,route_detail,final,$(LAYOUT_DIR)/10_groute.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) flow/sizing_recovery.tcl))
 $(eval $(call backend_stage,eco,eco,eco,$(LAYOUT_DIR)/final.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SPEF_SS) $(ECO_SPEF_FF),$$(eco_environment)))
 
 $(LAYOUT_DIR)/9_cts.def: $(LAYOUT_DIR)/9_cts.odb

@@ -18,28 +18,6 @@ if {[info exists ::env(ECO_SPEF_SS)] && $::env(ECO_SPEF_SS) ne "" && [info exist
 puts "ECO before"
 write_timing_reports eco_before
 
-proc worst_slack {side} {
-  with_output_to_variable text [list report_worst_slack -$side -digits 3]
-  if {![regexp {(-?[0-9.]+)\s*$} $text -> slack]} { error "no worst slack in: $text" }
-  return $slack
-}
-
-# Each net is summed up by its pins, their cells and places, so that a net whose wiring no
-# longer fits can be found after the repair.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 # REPAIR
 set before [net_signatures]
 set masters {}

@@ -22,9 +22,12 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_width [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
+set crossbar_box {0.32 0.30 0.60 0.50}
+if {[info exists ::env(CROSSBAR_BOX)]} { set crossbar_box [split $::env(CROSSBAR_BOX) ,] }
+lassign $crossbar_box left bottom right top
 set crossbar [odb::dbBlockage_create $block \
-  [expr {[$core xMin] + round(0.32 * $core_width)}] [expr {[$core yMin] + round(0.30 * $core_height)}] \
-  [expr {[$core xMin] + round(0.60 * $core_width)}] [expr {[$core yMin] + round(0.50 * $core_height)}]]
+  [expr {[$core xMin] + round($left * $core_width)}] [expr {[$core yMin] + round($bottom * $core_height)}] \
+  [expr {[$core xMin] + round($right * $core_width)}] [expr {[$core yMin] + round($top * $core_height)}]]
 $crossbar setMaxDensity 50
 
 global_placement -timing_driven -routability_driven -density 0.6

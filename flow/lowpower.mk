@@ -66,6 +66,17 @@ LOWPOWER_UTILIZATION_CEILING := 57.0
 # buffer of their own that the tree takes as one sink.
 LOWPOWER_CLUSTER_BUFFER := BUFx4_ASAP7_75t_L
 
+# CROSSBAR RELIEF
+# The global-route hotspot over the crossbar lies lower and wider than release 1.3's, from 0.22
+# to 0.68 of the core's width and 0.16 to 0.44 of its height, so the box that holds placement
+# density to half there is moved onto it, as fractions of the core (left, bottom, right, top).
+LOWPOWER_CROSSBAR_BOX := 0.22,0.16,0.68,0.44
+
+# SIZING RECOVERY
+# After routing, paths with more than 30 ps of setup slack give it up for power, down to
+# 30 ps, and hold is held at 5 ps, the hold repair's own margin in the earlier stages.
+LOWPOWER_RECOVERY_MARGINS := 30,5
+
 # STAGES
 LOWPOWER_MAKE = $(MAKE) STAMP_DIR=$(LOWPOWER_DIR) END_BANK_STRAPS=$(COMPACT_END_BANK_STRAPS) \
   RTL_FILES='$(LOWPOWER_RTL)' SYNTH_DIR=$(LOWPOWER_DIR)/synth LAYOUT_DIR=$(LOWPOWER_DIR)/layout \
@@ -75,7 +86,8 @@ LOWPOWER_MAKE = $(MAKE) STAMP_DIR=$(LOWPOWER_DIR) END_BANK_STRAPS=$(COMPACT_END_
   SIGNOFF_CONFIG=$(LOWPOWER_CONFIG) EXTRACT_DIR=$(LOWPOWER_EXTRACT) HANDOFF_DIR=$(LOWPOWER_DIR)/views \
   SCAN_DIR=$(LOWPOWER_DIR)/scan EQUIV_WORK=$(LOWPOWER_DIR)/equiv EQUIV_NETLIST=$(LOWPOWER_DIR)/layout/final.v \
   XCHECK_FILES='$(LOWPOWER_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(LOWPOWER_RTL) $(LOWPOWER_MODELS)' \
-  CLOCK_CLUSTER_BUFFER=$(LOWPOWER_CLUSTER_BUFFER) \
+  CLOCK_CLUSTER_BUFFER=$(LOWPOWER_CLUSTER_BUFFER) CROSSBAR_BOX=$(LOWPOWER_CROSSBAR_BOX) \
+  RECOVERY_MARGINS=$(LOWPOWER_RECOVERY_MARGINS) \
   XCHECK_DIR=$(LOWPOWER_DIR)/xcheck VIEW_HOLD_SIGNOFF=build/signoff/bev_splat_lowpower/timing/func/FF
 
 
@@ -95,3 +107,82 @@ lowpower-groute: lowpower-place
 
 lowpower-final: lowpower-synth
 	$(LOWPOWER_MAKE) final
+
+# PROJECT CHECKS ON RELEASE 1.5'S LAYOUT
+# Release 1.3's checks on release 1.5's files, the floorplan check again on the final DEF, and
+# the lockstep compare of the RTL with release 1.4's.
+LOWPOWER_OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift equiv
+
+.PHONY: lowpower-checks lowpower-extract lowpower-handoff-views lowpower-handoff lowpower-handoff-update \
+  lowpower-signoff lowpower-ci lowpower-view-hold-compare
+
+lowpower-checks: lowpower-final
+	@status=0; \
+	for check in $(LOWPOWER_OWN_CHECKS); do $(LOWPOWER_MAKE) $$check || { echo "own check $$check: FAILED"; status=1; }; done; \
+	$(LOWPOWER_MAKE) floorplan-check FLOORPLAN_CHECK_DEF=$(LOWPOWER_DIR)/layout/final.def \
+	  || { echo "own check floorplan-check on the final DEF: FAILED"; status=1; }; \
+	$(MAKE) lockstep || { echo "own check lockstep: FAILED"; status=1; }; \
+	exit $$status
+
+# EXTRACTION AND VIEWS
+# The views count input hold from the early clock arrival at each budget's reference register,
+# as sign-off does, and carry the spare list.
+lowpower-extract: lowpower-final views
+	$(LOWPOWER_MAKE) extract
+
+lowpower-handoff-views:
+	$(LOWPOWER_MAKE) handoff-views VIEW_HOLD_MODEL=early-reference
+	$(PYTHON) scripts/spare_list.py $(LOWPOWER_DIR)/layout/final.def > $(LOWPOWER_DIR)/views/bev_splat_spares.txt
+	@head -n 3 $(LOWPOWER_DIR)/views/bev_splat_spares.txt
+
+lowpower-handoff: lowpower-final views
+	$(MAKE) lowpower-extract
+	$(MAKE) lowpower-handoff-views
+
+lowpower-handoff-update: lowpower-handoff
+	@mkdir -p $(LOWPOWER_COMMITTED_VIEWS)
+	cp $(addprefix $(LOWPOWER_DIR)/views/,$(COMMITTED_VIEWS) bev_splat_spares.txt) $(LOWPOWER_COMMITTED_VIEWS)/
+	git status --short $(LOWPOWER_COMMITTED_VIEWS)
+
+# The FF view may read at most 2 ps more hold slack than sign-off at any port group.
+lowpower-view-hold-compare:
+	$(LOWPOWER_MAKE) view-hold-compare
+	$(PYTHON) scripts/check_view_hold.py --tolerance $(VIEW_HOLD_TOLERANCE) $(LOWPOWER_DIR)/layout/logs/view_hold_ff.txt
+
+# SIGN-OFF OF RELEASE 1.5
+# The frozen check compares ports, pins, pin order and outline with release 1.3's final DEF.
+lowpower-signoff: views
+	@status=0; \
+	$(MAKE) compact-final || status=1; \
+	$(MAKE) lowpower-final || status=1; \
+	$(MAKE) lowpower-checks || status=1; \
+	{ $(MAKE) lowpower-extract && $(MAKE) lowpower-handoff-views; } || status=1; \
+	signoff run $(LOWPOWER_CONFIG) || status=1; \
+	$(MAKE) lowpower-view-hold-compare || status=1; \
+	exit $$status
+
+# CI: the locked bench on release 1.5's sources, the lockstep compare with release 1.4's RTL,
+# the flow through placement with the floorplan, spare-cell and scan check, and the early
+# sign-off run on that placement.
+lowpower-ci: views
+	$(MAKE) lowpower-src
+	signoff run $(LOWPOWER_CONFIG) --only lock,design,bench --out build/signoff/ci_lowpower
+	$(MAKE) lockstep
+	$(MAKE) lowpower-place
+	$(MAKE) lowpower-floorplan-check
+	signoff run $(LOWPOWER_CONFIG) --early $(LOWPOWER_DIR)/layout/8_detail_place.def --out build/signoff/early_lowpower
+
+# PLANTED FAULTS
+.PHONY: lowpower-layout-floorplan lowpower-placed-db lowpower-floorplan-check lowpower-scan-shift-placed
+
+lowpower-layout-floorplan: lowpower-synth
+	$(LOWPOWER_MAKE) layout-floorplan
+
+lowpower-placed-db: lowpower-synth
+	$(LOWPOWER_MAKE) $(LOWPOWER_DIR)/layout/8_detail_place.odb $(LOWPOWER_DIR)/layout/8_detail_place.v
+
+lowpower-floorplan-check:
+	$(LOWPOWER_MAKE) floorplan-check
+
+lowpower-scan-shift-placed:
+	$(LOWPOWER_MAKE) scan-shift SCAN_NETLIST=$(LOWPOWER_DIR)/layout/8_detail_place.v

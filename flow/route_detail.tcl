@@ -139,6 +139,10 @@ puts [format "trim: %s chain resized to %s, %d buffers removed (%s), expected %+
   [expr {$trim_port eq "" ? "no" : $trim_port}] [expr {$trim_size eq "" ? "none" : $trim_size}] \
   [llength $removed] [join $removed " "] {*}$expected]
 
+if {[info exists ::env(RECOVERY_MARGINS)]} {
+  source [file dirname [info script]]/sizing_recovery.tcl
+}
+
 # ANTENNAS
 set antenna_rules 0
 foreach layer [[ord::get_db_tech] getLayers] {
