@@ -454,3 +454,98 @@ were raised without a failing case, and the plan says how each is handled.
        (95, so at most 142).
      - sign-off ``goals`` on ``nets_rerouted``, with the touched count in the
        run record
+
+Review of the power recovery
+----------------------------
+
+The plan of release 1.5 was reviewed against the requirements, the original
+plan, its locked limits, the bank, queue, multiply, input, scatter and
+register-block RTL, release 1.4's patch and the run records of the gate
+branches, the compact outline and the metal-only ECO. The power estimate, the
+stage gates against the accumulate loop, the drain capture, forwarding, reset,
+scan shift and the enable and hold timing were worked through. Two serious
+faults were shown, and seven smaller items were taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The estimate priced a stopped clock at the whole power of a loading
+       flop (1.55 uW), but a stage gate saves only the clock edge, since X2
+       takes X1 whether or not its clock stops. The register measures give about
+       2.4 mW, not 2.95 mW plus data, so the goal of 4.8 mW is not reached by
+       the gates alone.
+     - serious
+     - The plan prices a flop from sign-off's own report (1.33 uW clocked with
+       still data, 0.02 uW closed), and sizes further measures to the gap:
+       the skid register, the multiplexers removed, the leaf drivers, the held
+       cones and sizing recovery. Each is judged from sign-off's power of a
+       routed layout.
+     - sign-off ``power`` and the goal on ``logic_power_mw``; ``make
+       power-groups`` by group before and after, in the run record
+   * - P2
+     - The wire-only links between stages (188 a bank, about 1,500, and about
+       380 in the input and multiply stages) meet hold at FF by +11 to +31 ps
+       under one gate today. Across two gates they would share 3 to 5 tree
+       cells, and run 23 needed 0.58 hold buffers for each link moved across
+       gate branches, about 1,100 more, mostly in the SRAM pin channels.
+     - serious
+     - The stage gates of one bank, and those of the input and multiply
+       stages, hang from a buffer of their own that the tree builder takes as
+       one sink. Hold buffers are counted by class against release 1.3's 2,133.
+     - sign-off ``slack`` at SS and FF; ``make report-hold-buffers`` in the run
+       record
+   * - P3
+     - If R1 and R2 must share one gate, about 0.45 mW is given back.
+     - minor
+     - R1 and R2 have gates of their own. R1's base keeps the bank's enable for
+       another reason (see the plan), and isolating its cones makes up for it.
+     - the run record's power by group
+   * - P4
+     - The multiply's M2 registers into the checksum's first stage (+60 ps at
+       SS on release 1.3) cross gate branches.
+     - minor
+     - The class is listed with the accumulate loop before the RTL is written.
+     - *Timing list of release 1.3* in ``runs/``, sign-off ``slack``
+   * - P5
+     - Sign-off mutates the RTL without assertions, so a gate enable stuck at 1
+       survives wherever it changes no port, and an added bench does not count
+       at a release.
+     - minor
+     - Such a survivor is listed with its reason. A survivor that changes a
+       port is caught by the lockstep compare, which also runs as an extra
+       bench.
+     - sign-off ``mutants``, the lockstep compare in CI
+   * - P6
+     - A lockstep compare seen to fail only on a change that the locked bench
+       already catches proves nothing beyond the bench.
+     - minor
+     - The compare runs every run of the locked bench, ``saturation`` and
+       ``bus_error`` included, and is seen to fail on an ``up_ready`` that
+       rises a cycle late, which the bench passes.
+     - ``make lockstep`` and ``make lockstep-plant``
+   * - P7
+     - About 1,900 multiplexers leave the netlist, so the starting utilization
+       falls below release 1.3's band of 57.0 to 58.0%.
+     - minor
+     - The band is set from the first synthesis: 56.51%, held to 56.0 to 57.0%.
+     - the floorplan check in CI and on the final DEF
+   * - P8
+     - REVISION stays 1 on a new layout, so metal fixes of releases 1.4 and 1.5
+       would both read 2.
+     - minor
+     - REVISION is the revision of the function and register map, so the same
+       function gives the same value on either layout.
+     - *Interface of bev_splat*, section *Bus errors*
+   * - P9
+     - The SRAMs' 33.2 mW is the assumed 32 mW and 1.1 mW of the macros' own
+       pin power, not 4 mW each.
+     - minor
+     - The plan says so.
+     - the plan, section *Power recovery*
