@@ -13,7 +13,7 @@ LOCKSTEP_DESIGN  := compact_eco/design.json
 LOCKSTEP_RUNS     = $(patsubst "+test=%",%,$(shell grep -o '"+test=[A-Za-z0-9_]*"' $(LOCKSTEP_DESIGN)))
 PYTHON           ?= python3
 
-.PHONY: lockstep lockstep-plant
+.PHONY: lockstep lockstep-ref lockstep-plant
 
 # BENCH AND VECTOR FILES
 # The bench opens its vector files by paths from the top of the repository, as in
@@ -63,6 +63,18 @@ lockstep:
 	  fi; \
 	done; \
 	test -z "$$failed" || { echo "lockstep failed:$$failed"; exit 1; }
+
+# REFERENCE FOR SIGN-OFF
+# Release 1.5's extra sign-off bench binds the checker into the design and reads the renamed
+# reference from $(LOCKSTEP_DIR)/ref, so this target must run before that sign-off. It writes
+# only the reference copy, which make lockstep writes too, and holds the checker to the ports
+# of both tops.
+LOCKSTEP_CHECKER := tests/lockstep/bev_splat_lockstep_bind.sv
+
+lockstep-ref:
+	$(call lockstep_copy,$(LOCKSTEP_REF_SRC),ref_,$(LOCKSTEP_DIR)/ref)
+	$(PYTHON) tests/lockstep/check_bind_ports.py --top $(TOP) --checker $(TOP)_lockstep_check \
+	  --top-file $(LOCKSTEP_REF_SRC)/rtl/$(TOP).sv --top-file $(LOCKSTEP_NEW_SRC)/rtl/$(TOP).sv $(LOCKSTEP_CHECKER)
 
 # PLANTED FAULT
 # The patch makes up_ready of the new copy rise one cycle late after every stall, the release
