@@ -167,6 +167,7 @@ handoff: final views
 	$(MAKE) grade-handoff
 	$(MAKE) compact-handoff
 	$(MAKE) compact-eco-handoff
+	$(MAKE) lowpower-handoff
 
 # EXTRACTION
 # The extraction runs alone, into a folder of its own, ahead of the full
@@ -229,8 +230,9 @@ view-hold-compare:
 # Everything from the sources to GDS, the project's own checks of what the
 # sign-off command does not measure, the hand-off views, then the command
 # itself, for release 1.0, then for the ECO of release 1.1, the 1.2 GHz grade of release
-# 1.2, the compact outline of release 1.3 and its metal-only ECO, release 1.4. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# 1.2, the compact outline of release 1.3, its metal-only ECO of release 1.4, and the
+# lower-power release 1.5. Every step runs even when an earlier one fails, and the target
+# fails if any did.
 OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift
 
 signoff: views
@@ -243,6 +245,7 @@ signoff: views
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) compact-eco-signoff || status=1; \
+	$(MAKE) lowpower-signoff || status=1; \
 	exit $$status
 
 # LANDING TEST
@@ -250,11 +253,13 @@ signoff: views
 # placement with its floorplan and scan check, equivalence of the placed
 # netlist, the early sign-off run on the placed design, the reset check, the
 # patched bench of release 1.1 under its own configuration and under the 1.2 GHz grade's
-# and the compact outline's, the compact outline's flow through placement, and release 1.4's
-# patched bench under its own configuration.
+# and the compact outline's, the compact outline's flow through placement, release 1.4's
+# patched bench under its own configuration, and release 1.5's bench, lockstep compare with
+# release 1.4 and flow through placement.
 PYTEST ?= python3 -m pytest
 
-CI_STEPS = ci-signoff ci-model place equiv signoff-early xcheck ci-scan eco-ci grade-ci compact-ci compact-eco-ci
+CI_STEPS = ci-signoff ci-model place equiv signoff-early xcheck ci-scan eco-ci grade-ci compact-ci compact-eco-ci \
+  lowpower-ci
 
 ci: views
 	@passed=0; failed=0; \

@@ -157,15 +157,19 @@ lowpower-signoff: views
 	$(MAKE) lowpower-final || status=1; \
 	$(MAKE) lowpower-checks || status=1; \
 	{ $(MAKE) lowpower-extract && $(MAKE) lowpower-handoff-views; } || status=1; \
+	$(MAKE) lockstep-ref || status=1; \
 	signoff run $(LOWPOWER_CONFIG) || status=1; \
 	$(MAKE) lowpower-view-hold-compare || status=1; \
 	exit $$status
 
+# The extra bench of the configuration binds a lockstep checker against release 1.4's renamed
+# RTL, which make lockstep-ref writes.
 # CI: the locked bench on release 1.5's sources, the lockstep compare with release 1.4's RTL,
 # the flow through placement with the floorplan, spare-cell and scan check, and the early
 # sign-off run on that placement.
 lowpower-ci: views
 	$(MAKE) lowpower-src
+	$(MAKE) lockstep-ref
 	signoff run $(LOWPOWER_CONFIG) --only lock,design,bench --out build/signoff/ci_lowpower
 	$(MAKE) lockstep
 	$(MAKE) lowpower-place

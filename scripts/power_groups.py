@@ -52,7 +52,7 @@ REGISTERS = [
     ("camera sums and checksum", "camera sums", r"u_checksum\.g_camera\[\d+\]\.sum_q" + END, True),
     ("camera sums and checksum", "snapshots", r"u_checksum\.(camera_sums|check_total|drain_total|sat_count)" + END, True),
     ("camera sums and checksum", "beat sums and running total", r"u_checksum\.(c1_[a-z_]+_q|running_total_q)" + END, True),
-    ("drain", "bank drain registers", BANK + r"(drain_[a-z]+|shift_amount)" + END, True),
+    ("drain", "bank drain registers", BANK + r"(drain_[a-z]+|shift_amount|accumulate_copy)" + END, True),
     ("drain", "sequencer and sums", r"u_tile\.u_drain\.[a-z_]+" + END, True),
     ("drain", "FIFO entries", FIFO + r"g_entry\[\d+\]\.(data|last)" + END, True),
     ("drain", "FIFO head and pointers", FIFO + r"(dr_data|dr_last|head_valid|read_pointer|write_pointer)" + END, True),
