@@ -89,14 +89,15 @@ plusargs = ["+test=random", "+test=forward", "+test=passes", "+test=drain", "+te
 
 # PLANTED FAULTS
 # Those of release 1.3, through release 1.5's copy of the sources and its own layout, and one of
-# the power change.
+# the power change. The forward and drain-sum faults change lines that the power patch also
+# changes, so they are planted in the power patch itself.
 [[fault]]
-patch = "tests/faults/bank_forward_removed.patch"
+patch = "tests/faults/bank_forward_removed_lowpower.patch"
 build = "make lowpower-src"
 fails = "bench:run/test=forward"
 
 [[fault]]
-patch = "tests/faults/drain_sum_after_shift.patch"
+patch = "tests/faults/drain_sum_after_shift_lowpower.patch"
 build = "make lowpower-src"
 fails = "bench:run/test=checksum"
 
