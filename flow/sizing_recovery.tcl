@@ -1,8 +1,10 @@
 # SIZING RECOVERY
-# Paths with more slack than the margins give it up for power: cells are downsized or moved to
-# a slower threshold, and buffers that serve no limit are taken out. Only the nets whose pins
-# changed lose their wires, and the routed layout is patched in place. A path that already sat
-# below a margin may not end lower than it started.
+# Paths with more setup slack than the margin give it up for power: cells are downsized or
+# moved to a slower threshold, and buffers that serve no limit are taken out. The repair aims
+# 10 ps above the margin, because rerouting and extraction move slack by a few ps and the
+# repair takes back the whole round when its estimate ends below its aim. Only the nets whose
+# pins changed lose their wires, and the routed layout is patched in place. No path may end
+# below the margins, or below its own slack where that was lower to begin with.
 lassign [split $::env(RECOVERY_MARGINS) ,] recovery_setup recovery_hold
 write_db $layout/11_routed.odb
 extract_routed $layout/11_routed.spef
@@ -13,7 +15,7 @@ set before [net_signatures]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $recovery_setup -hold_margin $recovery_hold
+repair_timing -recover_power 100 -setup_margin [expr {$recovery_setup + 10}] -hold_margin $recovery_hold
 
 # Faster cells on short paths can take hold below its margin, which hold buffers give back.
 if {[worst_slack min] < $recovery_hold} {
