@@ -63,8 +63,16 @@ LOWPOWER_UTILIZATION_CEILING := 57.0
 
 # CLOCK TREE
 # The stage gates of each bank, and those of the input and multiply stages, hang from a
-# buffer of their own that the tree takes as one sink.
+# buffer of their own that the tree takes as one sink. Left to itself, the tree builder made
+# 661 leaf buffers on one placement and 1,222 on the next, with the same settings, and its
+# clock network then read 9.2 and 11.1 mW at SS with every clock toggling. On the second
+# placement, leaf clusters of up to 32 sinks within 40 um gave 716 leaf buffers and 9.6 mW
+# (largest slew at a register 38 ps), 48 within 50 um gave 592 and 9.0 mW (49 ps), and 64
+# within 60 um gave 1,026 and 10.1 mW. We take 48 within 50 um, which keeps the slew 11 ps
+# inside the 60 ps limit. The tree builder also copied the cluster buffers of banks 1 to 3,
+# a copy for each gate, which undid the shared path, so it makes no copies of gates.
 LOWPOWER_CLUSTER_BUFFER := BUFx4_ASAP7_75t_L
+LOWPOWER_CTS_ARGS := -max_skew 25 -sink_clustering_size 48 -sink_clustering_max_diameter 50 -no_gate_clones
 
 # CROSSBAR RELIEF
 # The global-route hotspot over the crossbar lies lower and wider than release 1.3's, from 0.22
@@ -87,6 +95,7 @@ LOWPOWER_MAKE = $(MAKE) STAMP_DIR=$(LOWPOWER_DIR) END_BANK_STRAPS=$(COMPACT_END_
   SCAN_DIR=$(LOWPOWER_DIR)/scan EQUIV_WORK=$(LOWPOWER_DIR)/equiv EQUIV_NETLIST=$(LOWPOWER_DIR)/layout/final.v \
   XCHECK_FILES='$(LOWPOWER_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(LOWPOWER_RTL) $(LOWPOWER_MODELS)' \
   CLOCK_CLUSTER_BUFFER=$(LOWPOWER_CLUSTER_BUFFER) CROSSBAR_BOX=$(LOWPOWER_CROSSBAR_BOX) \
+  CTS_ARGS='$(LOWPOWER_CTS_ARGS)' \
   RECOVERY_MARGINS=$(LOWPOWER_RECOVERY_MARGINS) \
   XCHECK_DIR=$(LOWPOWER_DIR)/xcheck VIEW_HOLD_SIGNOFF=build/signoff/bev_splat_lowpower/timing/func/FF
 
@@ -190,3 +199,11 @@ lowpower-floorplan-check:
 
 lowpower-scan-shift-placed:
 	$(LOWPOWER_MAKE) scan-shift SCAN_NETLIST=$(LOWPOWER_DIR)/layout/8_detail_place.v
+
+# BANK CLOCK GATE PICTURE
+# One bank's six stage gates, their cluster buffer and their registers, from the routed DEF.
+LOWPOWER_PICTURE_BANK ?= 0
+
+$(LOWPOWER_DIR)/layout/bank_gates.png: $(LOWPOWER_DIR)/layout/final.def flow/bank_gates_picture.py flow/pictures.py
+	$(PYTHON) flow/bank_gates_picture.py --def $(LOWPOWER_DIR)/layout/final.def $(addprefix --lef ,$(picture_lefs)) \
+	  --bank $(LOWPOWER_PICTURE_BANK) --out $@
