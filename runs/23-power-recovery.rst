@@ -1,0 +1,299 @@
+Release 1.5: power recovery on the compact outline
+==================================================
+
+Release 1.5 has the function of release 1.4 with clock gates in place of load
+enables, laid out anew on release 1.3's outline. Its goal is a logic power of
+at most 27.0 mW on the workload. Runs 37 to 44 took it from the first layout to
+the goal, each judged by sign-off's power check on the routed layout
+(``signoff run signoff/bev_splat_lowpower.toml --only power``), and run 44 is
+the release candidate. Every run used 4 threads for the layout stages and 8
+for the router.
+
+.. image:: images/lowpower-1.5.png
+
+Attempts
+--------
+
+Power is sign-off's on the workload at TT. Logic is ``power_mw`` less
+``macro_power_mw``. Release 1.4 (run 35) drew 31.85 mW in the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Logic, mW
+     - Registers
+     - Combinational
+     - Clock network
+     - Clock buffers
+     - Hold buffers
+   * - 35
+     - release 1.4
+     - 31.85
+     - 13.62
+     - 13.05
+     - 5.19
+     - 840
+     - 2,133
+   * - 37
+     - the power patch, a gate per bank stage, with release 1.3's crossbar box
+     - global route ended with 16 tracks of overflow
+     -
+     -
+     -
+     -
+     -
+   * - 38
+     - the crossbar box moved onto the new hotspot
+     - 28.88
+     - 11.44
+     - 12.10
+     - 5.34
+     - 988
+     - 2,496
+   * - 39
+     - the adder and drain operands held at zero when unused
+     - 27.66
+     - 11.51
+     - 10.84
+     - 5.30
+     - 961
+     - 2,618
+   * - 40
+     - the sizing recovery, which resized 5,568 cells
+     - 27.53
+     - 11.51
+     - 10.72
+     - 5.30
+     - not kept
+     - not kept
+   * - 41
+     - the checksum's first stage, running total and pass counter gated
+     - 28.18
+     - 11.44
+     - 10.58
+     - 6.17
+     - 1,595
+     - 2,511
+   * - 42
+     - leaf clusters of at most 32 sinks within 40 um
+     - 27.13
+     - 11.43
+     - 10.46
+     - 5.25
+     - 1,028
+     - 2,689
+   * - 43
+     - leaf clusters of at most 48 sinks within 50 um
+     - 26.98
+     - 11.44
+     - 10.62
+     - 4.93
+     - 911
+     - 2,614
+   * - 44
+     - no copies of the cluster buffers
+     - 26.81
+     - 11.44
+     - 10.51
+     - 4.86
+     - 858
+     - 2,236
+
+Clock buffers and hold buffers are counted by ``make power-groups``. Run 40's
+netlist was overwritten before it was counted.
+
+What moved each step
+--------------------
+
+* Run 38 gave 3.0 mW, about what the gates alone were priced at. R1's base
+  stays on the bank's enable, because a first version with it behind the R1
+  gate changed ``dr_data`` in reset cycles (*Hornachos-BEV splat unit*, section
+  *Why no port changes*), and the clock network did not shrink at all: the clock
+  buffers behind gates rose from 580 to 700 or more, since each new gate needs a
+  subtree of its own.
+* Run 39 is the largest single step. We traced the forward cones of R1's base
+  in run 38's netlist with its per-instance power. The cells that feed only the
+  drain registers drew 1.18 mW (5,287 cells), because the base changes in
+  almost every cycle while those registers load only during a drain, and the
+  accumulate adder drew 0.77 mW in cycles in which R2 takes nothing. Holding
+  those operands at zero saved 1.25 mW of combinational power.
+* Run 40's sizing recovery gained 0.13 mW. In runs 41, 43 and 44 the repair
+  took its whole round back, because its last step ended a little below the
+  slack it aimed at, so it changed nothing there.
+* Run 41's three gates saved 0.08 mW of registers, but the clock network rose
+  by 0.87 mW. The tree builder made 1,222 leaf buffers where it had made 661
+  with the same settings on run 39's placement, with most leaves driving 6 to 14
+  sinks.
+* Runs 42 to 44 set the leaf clusters. The trials below were run on run 41's
+  placement with the clock network estimated at SS with every clock toggling
+  (``report_power`` after the tree stage), which ranks trees but is not the
+  workload's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree builder settings
+     - Clock buffers
+     - Leaf buffers
+     - Largest slew at a register
+     - Clock network at SS, all toggling
+   * - its own clusters (run 41)
+     - 1,504
+     - 1,222
+     - 33.0 ps
+     - 11.1 mW
+   * - leaves driven by BUFx4 (run 38's placement)
+     - 1,909
+     - 1,640
+     - 
+     - 9.86 mW, against 9.90
+   * - leaves driven by BUFx8 (run 38's placement)
+     - 1,756
+     - 1,473
+     - 
+     - 11.5 mW, against 9.90
+   * - skew limit 40 ps (run 39's placement)
+     - 1,106
+     - 
+     - 33.5 ps
+     - 9.12 mW, against 9.23
+   * - clusters of 32 within 40 um
+     - 965
+     - 716
+     - 38.1 ps
+     - 9.57 mW
+   * - clusters of 48 within 50 um
+     - 847
+     - 592
+     - 48.6 ps
+     - 8.98 mW
+   * - clusters of 64 within 60 um
+     - 1,300
+     - 1,026
+     - 48.3 ps
+     - 10.1 mW
+   * - clusters of 48 within 50 um, no gate copies
+     - 806
+     - 580
+     - 48.1 ps
+     - 8.86 mW
+
+* The tree builder also copied the cluster buffers of banks 1 to 3 in run 43,
+  one copy for each gate, so those gates no longer shared a path. Run 44 forbids
+  copies of gates, and its hold buffers fell from 2,614 to 2,236 with the
+  functional ones at 1,460.
+
+Power by group
+--------------
+
+Release 1.4 (run 35) against release 1.5 (run 44), by ``make power-groups``,
+which reproduces sign-off's totals for both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Release 1.4, mW
+     - Release 1.5, mW
+     - Per flop, uW
+   * - bank pipelines X2 to W1
+     - 3,016
+     - 5.655
+     - 4.630
+     - 1.87 to 1.54
+   * - of them R1 (base on the bank's enable)
+     - 968
+     - 1.921
+     - 1.794
+     - 1.98 to 1.85
+   * - multiply M1 and M2
+     - 1,258
+     - 2.420
+     - 1.903
+     - 1.92 to 1.51
+   * - queue X1
+     - 448
+     - 0.813
+     - 0.638
+     - 1.82 to 1.42
+   * - input output and skid registers
+     - 378
+     - 0.739
+     - 0.458
+     - 1.95 to 1.21
+   * - checksum first stage and running total
+     - 132
+     - 0.254
+     - 0.212
+     - 1.93 to 1.61
+   * - pass counter
+     - 32
+     - 0.042
+     - 0.000
+     - 1.33 to 0.01
+   * - bank drain registers, with the accumulate copy in 1.5
+     - 912 and 920
+     - 0.235
+     - 0.119
+     - 0.26 to 0.13
+   * - other registers
+     - 8,086 and 8,088
+     - 3.460
+     - 3.482
+     -
+   * - clock gates
+     - 101 to 156 cells
+     - 0.095
+     - 0.230
+     -
+   * - clock tree buffers
+     - 840 to 858 cells
+     - 5.091
+     - 4.629
+     -
+   * - hold buffers
+     - 2,133 to 2,236 cells
+     - 0.503
+     - 0.471
+     -
+   * - data buffers
+     - 2,431 to 2,338 cells
+     - 1.630
+     - 1.179
+     -
+   * - other logic
+     -
+     - 10.913
+     - 8.861
+     -
+   * - logic
+     -
+     - 31.850
+     - 26.812
+     -
+
+Of the clock tree, the free ``clk`` tree fell from 2.75 to 1.63 mW and the
+buffers behind gates rose from 2.28 to 2.92 mW.
+
+Hold buffers by class, release 1.3 against release 1.5 (``make
+report-hold-buffers``): next to the SRAMs 628 and 633, on scan links inside a
+branch 307 and 59, on scan links across branches 74 and 84, functional 1,124
+and 1,460, in all 2,133 and 2,236. The functional ones are the links that now
+cross gate branches.
+
+.. image:: images/lowpower-1.5-bank0.png
+
+The picture shows bank 0: its SRAM, the registers of each stage gate, the six
+gates and their cluster buffer, and each gate's clock tree down to its leaf
+buffers (``make build/lowpower/layout/bank_gates.png``).
+
+Not checked
+-----------
+
+* Power is sign-off's estimate on the workload at TT, with 4 mW assumed for
+  each SRAM, and the activity comes from a run without cell delays.
+* The clock-tree trials were ranked on an estimate with every clock toggling,
+  not on the workload.
