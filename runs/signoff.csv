@@ -55,6 +55,21 @@ bev_splat_compact_eco,setup_slack_ns,0.04161
 bev_splat_compact_eco,synth_cells,58060
 bev_splat_compact_eco,timed_endpoints,58822
 bev_splat_compact_eco,wire_length_um,502419
+bev_splat_lowpower,bench_lane_throughput,0.6291
+bev_splat_lowpower,cell_area_um2,10849.4
+bev_splat_lowpower,core_area_um2,21757
+bev_splat_lowpower,die_area_um2,22852.2
+bev_splat_lowpower,excepted_endpoints,4
+bev_splat_lowpower,exceptions,4
+bev_splat_lowpower,hold_slack_ns,0.00759
+bev_splat_lowpower,logic_power_mw,26.8122
+bev_splat_lowpower,max_delays_ns,0.4
+bev_splat_lowpower,period_ns,0.94118
+bev_splat_lowpower,power_mw,59.9718
+bev_splat_lowpower,setup_slack_ns,0.045291
+bev_splat_lowpower,synth_cells,57266
+bev_splat_lowpower,timed_endpoints,58964
+bev_splat_lowpower,wire_length_um,495236
 bev_splat_saturation,bench_lane_throughput,0.6291
 bev_splat_saturation,cell_area_um2,10930.6
 bev_splat_saturation,core_area_um2,26889.2
