@@ -250,6 +250,60 @@ the views of run 35), so the 15 ps hold margin on the FF view covers release 1.4
 views are built into ``build/compact_eco/views`` by ``make handoff`` (or ``make
 compact-eco-handoff``).
 
+Release 1.5
+-----------
+
+Release 1.5 is a drop-in replacement for releases 1.3 and 1.4. Its function
+is release 1.4's at every port in every cycle, REVISION included (it reads 1,
+the revision of the function and register map), so drivers and test programs
+of release 1.4 serve it unchanged. It is laid out anew on release 1.3's
+outline with the same pins, pin order, supply mesh and bumps, and its LEF
+equals release 1.3's byte for byte, so the NPU's floorplan, wiring and bumps
+serve all three. Its masks are all new, and its spare cells stand on release
+1.3's grid, all 747 free (``views/1.5/bev_splat_spares.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - power of one copy on the workload (estimate)
+     - 65.0 mW, 31.8 mW of it in the logic
+     - 60.0 mW, 26.8 mW of it in the logic
+   * - both copies of the NPU
+     - 130.0 mW
+     - 119.9 mW
+   * - setup slack at SS, worst
+     - +41.6 ps
+     - +45.3 ps
+   * - hold slack at FF, worst
+     - +7.3 ps
+     - +7.6 ps
+   * - mean clock insertion at the registers, ``clk`` at SS and FF
+     - 266.5 and 158.7 ps
+     - 297.1 and 178.5 ps
+   * - clock-pin slew, worst
+     - 28.7 ps
+     - 34.1 ps
+   * - static drop on ``VDD`` (estimate)
+     - 2.61%
+     - 2.44%
+   * - views
+     - ``views/1.4``
+     - ``views/1.5``
+
+The power of each copy rests on 4 mW per SRAM and on the workload's activity
+without cell delays.
+
+What changes in the Liberty: the clock insertion is about 30 ps later at SS
+and 20 ps at FF, so the ports' arcs move with it, and the FF view counts input
+hold from the clock arrival at which sign-off starts it (see Hand-off views),
+so its input hold arcs are 10.6 to 13.2 ps higher than the writer alone gives, and it
+needs no added margin. Against sign-off it reads -0.3 to -4.3 ps at the inputs
+and -10.7 to -12.6 ps at the outputs (``make lowpower-view-hold-compare``).
+The pin names, directions and capacitances are unchanged.
+
 Hand-off views
 --------------
 
@@ -303,6 +357,22 @@ read 9 to 14 ps more hold slack than sign-off at the inputs and 11 to 14 ps
 less at the outputs (``make view-hold-compare``). Hold at the ports should
 therefore be read from the FF view with 15 ps of margin, or from flat timing
 with the netlist and SPEF.
+
+The gap is in where the budgets start, not in the view. Sign-off starts an
+input's hold path at the early clock arrival at the budget's reference
+register, derated over the whole tree and with no credit for the part that it
+shares with the capturing register, while the view's arcs count from the clock
+at the pins and the budgets are read against the mean arrival. On release 1.4
+at FF the early arrival lay 11.9 ps (``clk``) and 9.6 ps (``axi_clk``) before
+the mean, which is the whole gap. Release 1.5's views (``VIEW_HOLD_MODEL =
+early-reference`` in ``flow/views.tcl``) raise every input hold arc by that
+distance, measured on their own layout (13.2 ps for ``clk`` and 10.6 ps for
+``axi_clk`` at FF), and ``scripts/check_view_hold.py`` fails the release when
+the FF view reads more than 2 ps above sign-off at any port group. The views of
+releases 1.0 to 1.4 are kept as committed, with the 15 ps margin. The same
+origin makes the SS views read about 17 to 21 ps more setup slack at the inputs
+than sign-off (measured once on release 1.4's views, outside the project's
+checks), and no release corrects their setup arcs yet.
 
 Pin order
 ---------

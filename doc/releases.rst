@@ -637,6 +637,114 @@ Open:
   as release 1.3. ``equiv`` proves the routed netlist against the patched
   synthesis, and the own check proves it against the patched RTL.
 
+Release 1.5
+-----------
+
+Release 1.5 has the function of release 1.4 at every port in every cycle, with
+clock gates in place of load enables, laid out anew on release 1.3's outline
+with its ports, pins, pin order, grid, spare grid and supply bumps. Its goal is
+a logic power of at most 27.0 mW on the workload, 15% below release 1.4's
+31.8 mW. It is release 1.4's sources with ``lowpower/rtl.patch``, built in
+``build/lowpower`` (``flow/lowpower.mk``) through release 1.3's stages with
+the settings that the plan gives (*Hornachos-BEV splat unit*, section *Power
+recovery*). Its design description is ``lowpower/design.json``, its
+configuration ``signoff/bev_splat_lowpower.toml``, and its views and spare list
+are committed in ``views/1.5``. A lockstep compare with release 1.4's RTL
+(``make lockstep``) runs in CI and as an extra bench in the mutant check.
+
+Release 1.5 (run 44 on commit 2d79973):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Judged by
+   * - logic power on the workload
+     - at most 27.0 mW
+     - 26.81 mW (59.97 mW with the SRAMs, estimate)
+     - sign-off ``goals``
+   * - function
+     - release 1.4's at every port in every cycle
+     - 12 of 12 runs equal in every cycle
+     - own check ``make lockstep``
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV
+     - 941.18 ps
+     - setup slack +45.3 ps
+     - sign-off ``slack``
+   * - hold at SS and FF
+     - no negative slack
+     - +27.9 ps at SS, +7.6 ps at FF
+     - sign-off ``slack``
+   * - static drop per rail, release 1.3's bumps
+     - at most 3%
+     - VDD 2.44%, VSS 2.39% (estimate)
+     - sign-off ``ir``
+   * - global-route overflow, pin order unchanged
+     - 0
+     - 0, 583 pins in the recorded order
+     - own check ``check_overflow_pins.py``
+   * - SLVT share
+     - at most 28% of cells
+     - 3.6%
+     - own check ``check_slvt.py``
+   * - clock-pin slew, every corner and mode
+     - at most 60 ps at TT
+     - 34.1 ps
+     - sign-off ``clocks``
+   * - die area, ports, pins and pin order of release 1.3
+     - at most 23,500 um2, kept
+     - 22,852 um2, kept
+     - sign-off ``frozen``, ``goals``
+   * - starting utilization
+     - 56.0 to 57.0%
+     - 56.51%
+     - own check ``check_floorplan.py``
+   * - sustained throughput, bit-exact
+     - at least 0.629
+     - 0.629
+     - sign-off ``goals``
+   * - coverage and mutants
+     - 90% of lines and branches, 85% and 70% of mutants
+     - 100%, 99.4%; 96.7%, 95% with the extra bench (93.3%, 85% with the locked bench alone)
+     - sign-off ``coverage``, ``mutants``
+   * - hold buffers
+     - counted against release 1.3's 2,133
+     - 2,236, 1,460 of them functional
+     - own report ``count_hold_buffers.tcl``
+   * - FF view against sign-off at the inputs
+     - within 2 ps or pessimistic
+     - -0.3 to -4.3 ps
+     - own check ``check_view_hold.py``
+   * - planted faults
+     - each caught
+     - 9 of 9, 3 of them at a release
+     - sign-off ``faults``
+
+Closed: release 1.5 meets the power goal and every target of release 1.3 on a
+layout of its own, and its function equals release 1.4's in every cycle of
+every run of the locked bench. Its FF view now counts input hold from the
+clock arrival at which sign-off starts it.
+
+Open:
+
+* The logic power meets its goal by 0.19 mW, on an estimate at TT with 4 mW
+  assumed for each SRAM and activity from a run without cell delays.
+* The sizing recovery changed nothing on the release layout. Its repair takes a
+  round back whole when the last step ends a little below its aim, which
+  happened in three of the four runs that used it.
+* Two mutants survive the extra bench: the reset of the drain's
+  ``accumulate_last`` (as in every release) and R2's gate opened in reset
+  regardless of its enable, which changes no port in any run and which the
+  proof did not decide.
+* The SS view reads about 17 to 21 ps more setup slack at the inputs than
+  sign-off for the same reason as the FF view did for hold (measured once on
+  release 1.4's views with a setup copy of the compare script, which is not one
+  of the project's checks). Its setup arcs are not corrected.
+* The ``rtl`` check leaves 69 checksum compare points to random cycles, and
+  ``equiv`` and the own check prove the routed netlist.
+
 Planted faults
 --------------
 
@@ -668,6 +776,8 @@ Each fault is planted in a copy of the project by a patch in
      - own floorplan check
    * - release 1.3's chain report kept for release 1.4's layout (release only)
      - own scan shift simulation
+   * - a bank's R2 gate opened by the R0 valid bit (release 1.5)
+     - testbench ``random`` run
 
 Release 1.1's configuration adds the count taken from the drain's saturation
 flag, caught by the ``saturation`` run. The grade's configuration carries all
@@ -675,4 +785,7 @@ seven, built on the grade's sources and layout, and the compact outline's
 carries the same seven and the missing spare group. Release 1.4's carries the
 four RTL faults and the synchronizer fault, built on its patched sources, and
 its own three. The faults of pin placement, stitching and spare creation lie
-in stages of release 1.3 that release 1.4 takes as they are.
+in stages of release 1.3 that release 1.4 takes as they are. Release 1.5's
+carries release 1.3's eight and the stage gate opened by the wrong valid bit.
+Because its power patch rewrites the lines that the forwarding and drain-sum
+faults change, those two are planted in the power patch itself.

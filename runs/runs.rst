@@ -379,3 +379,83 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,973
      - 21-metal-eco
+   * - 37
+     - release 1.5, the power patch with a gate per bank stage, on release 1.3's crossbar box
+     - global routing, overflow 16 tracks
+     - +28.5 (clock tree stage)
+     - 0
+     - +6.1
+     - 16
+     - -
+     - not recorded
+     - 23-power-recovery
+   * - 38
+     - release 1.5, the crossbar box moved onto the new hotspot; logic power 28.88 mW
+     - routing, sign-off power
+     - +35.1 (router's extraction)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - not recorded
+     - 23-power-recovery
+   * - 39
+     - adder and drain operands held at zero when unused; 27.66 mW
+     - routing, sign-off power
+     - +38.1 (router's extraction)
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - not recorded
+     - 23-power-recovery
+   * - 40
+     - sizing recovery after routing, 5,568 cells resized; 27.53 mW
+     - routing, sign-off power
+     - +36.5 (router's extraction)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - not recorded
+     - 23-power-recovery
+   * - 41
+     - checksum first stage, running total and pass counter gated; 1,504 clock buffers; 28.18 mW
+     - routing, sign-off power
+     - +35.0 (router's extraction)
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - not recorded
+     - 23-power-recovery
+   * - 42
+     - leaf clusters of 32 within 40 um; 27.13 mW
+     - routing, sign-off power
+     - +33.0 (router's extraction)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - not recorded
+     - 23-power-recovery
+   * - 43
+     - leaf clusters of 48 within 50 um; 26.98 mW
+     - routing, sign-off power
+     - +33.6 (router's extraction)
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - not recorded
+     - 23-power-recovery
+   * - 44
+     - no copies of the cluster buffers, commit 2d79973; 26.81 mW
+     - SIGNOFF PASS
+     - +45.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,849
+     - 23-power-recovery

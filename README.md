@@ -8,8 +8,9 @@ At the end of a pass the tile is drained eight cells a cycle as saturated INT8
 on a 256-bit stream, and per-camera checksums are compared with the drained
 sums. The block is one flat ASAP7 macro with eight `fakeregfile_128x64` SRAMs,
 closed at 1.0625 GHz at SS with 5% OCV. Later releases add a count of clipped
-bytes, a 1.2 GHz grade, a smaller outline with spare cells and, by a
-metal-only ECO, bus errors and a metal revision.
+bytes, a 1.2 GHz grade, a smaller outline with spare cells, by a
+metal-only ECO bus errors and a revision register, and a lower-power revision
+with release 1.4's function.
 
 ![Routed layout of release 1.0, run 27](runs/images/layout.png)
 
@@ -18,32 +19,32 @@ metal-only ECO, bus errors and a metal revision.
 Each column gives the sign-off figures of the release run named in its
 heading. The specification's limit is in the first column.
 
-| Target | 1.0 (run 27) | 1.1 (run 29) | 1.2 (run 31) | 1.3 (run 34) | 1.4 (run 36) |
-|---|---|---|---|---|---|
-| setup slack at SS, 0.63 V, 100 C, 5% OCV, core period 941.18 ps (1.2: 833.33 ps) | +41.7 ps | +39.5 ps | +30.3 ps | +41.6 ps | +41.6 ps |
-| hold slack at SS and FF, none negative | +8.6 ps | +6.6 ps | +7.5 ps | +7.3 ps | +7.3 ps |
-| SLVT share, at most 28% of cells | 3.9% | 3.9% | 5.9% | 2.6% | 2.6% |
-| static drop per rail, at most 3% (estimate) | VDD 2.08%, VSS 2.12% | VDD 2.08%, VSS 2.12% | VDD 2.37%, VSS 2.41% | VDD 2.61%, VSS 2.54% | VDD 2.61%, VSS 2.54% |
-| global-route overflow 0, pin order unchanged | 0, 583 pins in order | 0, pin order kept | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order |
-| sustained throughput, at least 0.55 per lane per cycle, bit-exact | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 |
-| clock-pin slew, at most 60 ps at TT, every corner and mode | - | - | 28.9 ps | 28.7 ps | 28.7 ps |
-| die area, at most 27,700 um2 (1.3 and 1.4: 23,500 um2), 2:1 | 27,697 um2 | 27,697 um2, kept | 27,697 um2, kept | 22,852 um2 | 22,852 um2, kept |
-| starting utilization, 46% (1.3: 57.0 to 58.0%) | 45.99% | - | 46.60% (ceiling 46.7%) | 57.49% | - |
-| power on the workload (estimate) | 64.8 mW | 64.9 mW | 73.6 mW | 65.0 mW | 65.0 mW |
-| cells added, removed and moved by an ECO, and nets rerouted | - | 1,566, 158, 0 and 3,108 (goals 2,300, 400, 0 and 4,600) | - | - | 0, 0, 0 and 97 (goal 142) |
-| masks changed against release 1.3 | - | - | - | - | 13 (M1 to M7, V1 to V6) |
-| spare cells | - | - | - | 83 groups, 747 cells, largest distance 11.59 um | 40 gates and 2 flops used, 705 cells left |
-| coverage 90%, mutants 85% of all and 70% of control | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | passed | passed |
-| planted faults, each caught | 6 of 6 | 1 of 1 | 7 of 7 | 8 of 8 | 8 of 8 |
+| Target | 1.0 (run 27) | 1.1 (run 29) | 1.2 (run 31) | 1.3 (run 34) | 1.4 (run 36) | 1.5 (run 44) |
+|---|---|---|---|---|---|---|
+| setup slack at SS, 0.63 V, 100 C, 5% OCV, core period 941.18 ps (1.2: 833.33 ps) | +41.7 ps | +39.5 ps | +30.3 ps | +41.6 ps | +41.6 ps | +45.3 ps |
+| hold slack at SS and FF, none negative | +8.6 ps | +6.6 ps | +7.5 ps | +7.3 ps | +7.3 ps | +7.6 ps |
+| SLVT share, at most 28% of cells | 3.9% | 3.9% | 5.9% | 2.6% | 2.6% | 3.6% |
+| static drop per rail, at most 3% (estimate) | VDD 2.08%, VSS 2.12% | VDD 2.08%, VSS 2.12% | VDD 2.37%, VSS 2.41% | VDD 2.61%, VSS 2.54% | VDD 2.61%, VSS 2.54% | 2.44% |
+| global-route overflow 0, pin order unchanged | 0, 583 pins in order | 0, pin order kept | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order |
+| sustained throughput, at least 0.55 per lane per cycle, bit-exact | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 |
+| clock-pin slew, at most 60 ps at TT, every corner and mode | - | - | 28.9 ps | 28.7 ps | 28.7 ps | 34.1 ps |
+| die area, at most 27,700 um2 (1.3 to 1.5: 23,500 um2), 2:1 | 27,697 um2 | 27,697 um2, kept | 27,697 um2, kept | 22,852 um2 | 22,852 um2, kept | 22,852 um2, kept |
+| starting utilization, 46% (1.3: 57.0 to 58.0%, 1.5: 56.0 to 57.0%) | 45.99% | - | 46.60% (ceiling 46.7%) | 57.49% | - | 56.51% |
+| power on the workload (estimate; 1.5: logic at most 27.0 mW) | 64.8 mW | 64.9 mW | 73.6 mW | 65.0 mW | 65.0 mW | 59.97 mW, logic 26.81 mW (goal 27.0) |
+| cells added, removed and moved by an ECO, and nets rerouted | - | 1,566, 158, 0 and 3,108 (goals 2,300, 400, 0 and 4,600) | - | - | 0, 0, 0 and 97 (goal 142) |- |
+| masks changed against release 1.3 | - | - | - | - | 13 (M1 to M7, V1 to V6) |- |
+| spare cells | - | - | - | 83 groups, 747 cells, largest distance 11.59 um | 40 gates and 2 flops used, 705 cells left | 83 groups, 747 cells |
+| coverage 90%, mutants 85% of all and 70% of control | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | passed | passed | 100%, 99.4%; 96.7%, 95% (93.3%, 85% at a release) |
+| planted faults, each caught | 6 of 6 | 1 of 1 | 7 of 7 | 8 of 8 | 8 of 8 | 9 of 9 |
 
 A dash marks a target that the release does not have or whose figure its
 release run did not record. Drop and power are estimates, because they rest
 on the kit's typical-only SRAM view and an assumed 4 mW per SRAM (4.52 mW in
-release 1.2). Runs 34 and 36 repeat the development runs 33 and 35 from a
-fresh clone with the same final DEF and figures. Every figure comes from the
-commit of its release in the table below. The last of these runs, run 36 on a
-fresh clone of commit 1d77cc3, rebuilt releases 1.0 to 1.3 to their earlier
-final DEFs and gave `SIGNOFF PASS` for all five releases.
+release 1.2). Runs 34, 36 and 45 repeat the development runs 33, 35 and 44
+from a fresh clone with the same final DEF and figures. Every figure comes from
+the commit of its release in the table below. The last of these runs, run 45 on
+a fresh clone of commit 2d79973, rebuilt releases 1.0 to 1.4 to their earlier
+final DEFs and gave `SIGNOFF PASS` for all six releases.
 
 ## Releases
 
@@ -54,6 +55,7 @@ final DEFs and gave `SIGNOFF PASS` for all five releases.
 | 1.2 | 1.2 GHz grade of 1.1 on 1.0's outline | `signoff/bev_splat_1200.toml` | 31 | e1eb804 | signed off |
 | 1.3 | 1.1 on the compact outline with spare cells | `signoff/bev_splat_compact.toml` | 34 | 892eb72 | signed off |
 | 1.4 | bus errors and REVISION, metal-only ECO on 1.3 | `signoff/bev_splat_compact_eco.toml` | 36 | 1d77cc3 | signed off |
+| 1.5 | 1.4's function at lower power, laid out anew on 1.3's outline | `signoff/bev_splat_lowpower.toml` | 45 | 2d79973 | signed off |
 
 How each release is built, its full table of targets and what it closed and
 left open are in *Releases of bev_splat* ([doc/releases.rst](doc/releases.rst)).
@@ -75,23 +77,35 @@ or a failing test. These points remain open:
   to the cells' pins without extracting devices. DRC ran on 58 of 288 windows
   of 10 um, and no ATPG was run.
 * Sign-off's `rtl` check leaves a few checksum compare points to random
-  cycles (56 of 43,506 in release 1.0, 69 of 44,005 in release 1.2 and 69 of
-  44,004 in releases 1.3 and 1.4). CI proves release 1.0's placed netlist
+  cycles (56 of 43,506 in release 1.0, 69 of 44,005 in release 1.2, 69 of
+  44,004 in releases 1.3 and 1.4, and 69 of 44,034 in release 1.5). CI proves release 1.0's placed netlist
   against the RTL, and a project check proves the routed netlists of releases
-  1.1 to 1.4 against their RTL.
+  1.1 to 1.5 against their RTL.
 * The worst setup path of release 1.0 (`u_tile.u_drain.half_sums[79]`) loses
   about 30 ps to OCV on the unshared part of its two clock paths. Gate copies,
   a shorter tree and wider tree buffers did not move it.
 * Of release 1.0's 2,250 hold buffers, 1,228 sit on functional paths, and
   release 1.1 added 96 more on its new paths.
-* The FF view reads 9 to 14 ps more hold at the inputs than sign-off (9.5 to
-  12.6 ps in release 1.2), so the integration notes ask for 15 ps of margin.
+* The FF views of releases 1.0 to 1.4 read 9 to 14 ps more hold at the inputs
+  than sign-off (9.5 to 12.6 ps in release 1.2), so the integration notes ask
+  for 15 ps of margin with them. Sign-off starts an input's hold path at the
+  early clock arrival at the budget's reference register, and release 1.5's
+  views count from there (-0.3 to -4.3 ps against sign-off). The SS views read
+  about 17 to 21 ps more setup slack at the inputs than sign-off for the same
+  reason (measured once on release 1.4's views, outside the project's checks),
+  and no release corrects them yet.
 * A mirrored copy (FN) reverses the south pin order and was never placed.
 * The SLVT share is not in the locked limits, so the project's own check
   covers it.
 * The ECO stage of release 1.0 (`flow/eco.tcl`) ran only on a clean layout,
   where it changed nothing.
-* Three mutants survive, for the reasons given in the release notes.
+* Three mutants survive in releases 1.0 to 1.4, for the reasons given in the
+  release notes. In release 1.5 two survive the extra lockstep bench, and five
+  the locked bench alone, which is what counts at a release (93.3% and 85%).
+* Release 1.5 meets its logic power goal by 0.19 mW (26.81 against 27.0 mW),
+  on sign-off's estimate at TT. Its sizing recovery after routing changed
+  nothing on the release layout, because the repair takes a whole round back
+  when its last step ends a little below its aim.
 * Release 1.1's ECO reuses routed nets on the strength of simulation over
   16,384 patterns. Twice it matched nets that differ in rare cases and
   sign-off's `equiv` caught it, so a future patch may need the same loop.
@@ -117,8 +131,8 @@ inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run, and release 1.4's patched bench under its own configuration |
-| `make signoff` | for releases 1.0 to 1.4, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run, release 1.4's patched bench under its own configuration, and release 1.5's bench (lock, design, bench with the extra lockstep bench), its lockstep compare with release 1.4's RTL, and its flow through placement with the floorplan, spare-cell and scan check and the early sign-off run |
+| `make signoff` | for releases 1.0 to 1.5, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
 | `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
 | `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 to 1.4 into `build/eco/views`, `build/grade/views`, `build/compact/views` and `build/compact_eco/views` |
@@ -137,6 +151,9 @@ inputs changes.
 | `make compact-eco-layout`, `make compact-eco-checks`, `make compact-eco-signoff` | release 1.4: the patched sources and synthesis, the netlist patch, the metal-only layout with its GDS and picture, its own checks (floorplan with the used spares, overflow, SLVT, clocks, reset check, scan shift, equivalence, changed masks), and its sign-off |
 | `make compact-eco-sim`, `make compact-eco-prove` | release 1.4's testbench runs on the patched RTL, and the patched netlist proved against the patched RTL before routing |
 | `make compact-eco-handoff-update`, `make compact-eco-view-hold-compare` | the release 1.4 views and marked spare list, copied into `views/1.4`; hold at the ports from its FF view |
+| `make lowpower-final`, `make lowpower-checks`, `make lowpower-signoff` | release 1.5: the patched sources, synthesis and layout, its own checks (release 1.3's, the floorplan check on the final DEF, and the lockstep compare), and its sign-off with the FF view's hold against sign-off's |
+| `make lowpower-sim`, `make lockstep`, `make lockstep-plant` | release 1.5's locked bench on its RTL; every run compared with release 1.4's RTL at every output in every cycle; the compare seen to fail on a late `up_ready` that the bench passes |
+| `make lowpower-handoff-update`, `make lowpower-timing-list`, `make power-groups` | the release 1.5 views and spare list, copied into `views/1.5`; its timing by path class; sign-off's power by register group of two runs |
 
 ## Repository
 
@@ -154,8 +171,9 @@ inputs changes.
 | `tools/` | which tool runs each step, with versions and settings (`tools/README.rst`) |
 | `doc/` | the plan, the interface, the integration notes, the design review and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed hand-off LEF and Liberty views, with those of releases 1.1 to 1.4 in `views/1.1` to `views/1.4` |
+| `views/` | the committed hand-off LEF and Liberty views, with those of releases 1.1 to 1.5 in `views/1.1` to `views/1.5` |
 | `eco/` | the patches of releases 1.1 and 1.4, the description of release 1.1's patched design, and release 1.4's logic in spare gates |
 | `grade/` | the description of the 1.2 GHz grade |
 | `compact/` | the description and frozen outline of the compact release 1.3 |
 | `compact_eco/` | the description of release 1.4 |
+| `lowpower/` | the power patch and the description of release 1.5 |
