@@ -382,7 +382,7 @@ figures. Area is the standard-cell area without fill, taps and macros.
    * - 37
      - release 1.5, the power patch with a gate per bank stage, on release 1.3's crossbar box
      - global routing, overflow 16 tracks
-     - +28.5 (clock tree stage)
+     - +28.0 (clock tree stage)
      - 0
      - +6.1
      - 16
