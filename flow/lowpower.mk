@@ -209,11 +209,11 @@ $(LOWPOWER_DIR)/layout/bank_gates.png: $(LOWPOWER_DIR)/layout/final.def flow/ban
 	  --bank $(LOWPOWER_PICTURE_BANK) --out $@
 
 # TIMING BY PATH CLASS
-# Release 1.3's list of the classes that the new gates split, on release 1.5's routed layout
-# with its own sign-off extraction, for the run record.
+# The classes that the new gates split, with the new gate enables in place of the load
+# enables, on release 1.5's routed layout with its own sign-off extraction.
 .PHONY: lowpower-timing-list
 
 lowpower-timing-list:
 	$(MAKE) timing-list-1.3 TIMING_LIST_13_TARGET=lowpower-timing-list TIMING_LIST_13_DIR=build/timing_list_1.5 \
 	  TIMING_LIST_13_LAYOUT=$(LOWPOWER_DIR)/layout/final.odb TIMING_LIST_13_SIGNOFF=build/signoff/bev_splat_lowpower \
-	  TIMING_LIST_13_REPORT=runs/23-timing-list-1.5.txt
+	  TIMING_LIST_13_CLASSES=scripts/gate_split_classes_1.5.txt TIMING_LIST_13_REPORT=runs/23-timing-list-1.5.txt

@@ -290,6 +290,101 @@ The picture shows bank 0: its SRAM, the registers of each stage gate, the six
 gates and their cluster buffer, and each gate's clock tree down to its leaf
 buffers (``make build/lowpower/layout/bank_gates.png``).
 
+Timing by class
+---------------
+
+The classes that the new gates split, on release 1.3's layout (*Timing list of
+release 1.3*) and on run 44's (``make lowpower-timing-list``, written to
+``runs/23-timing-list-1.5.txt``), each timed as sign-off times it and checked
+endpoint by endpoint against sign-off's own slack lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup at SS, 1.3
+     - Setup at SS, 1.5
+     - Hold at FF, 1.3
+     - Hold at FF, 1.5
+   * - M2 into the checksum's first stage
+     - +60.3
+     - +45.3, the worst of the design
+     - 
+     - +20.5
+   * - input output register into M1's half products
+     - +82.1
+     - +52.4
+     - 
+     - +39.5
+   * - accumulate loop, R1 and R2 into R2
+     - +91.4
+     - +102.1
+     - 
+     - +24.3
+   * - R1's base into the bank's drain registers
+     - +41.6
+     - +105.6
+     - 
+     - +32.5
+   * - M1 into M2, products
+     - +133.2
+     - +134.1
+     - 
+     - +23.4
+   * - gate enables of the banks
+     - +170.3 (one gate)
+     - +223.8 (six gates)
+     - 
+     - +85.8
+   * - X1 into X2, wire only
+     - 
+     - 
+     - +11.1
+     - +14.1
+   * - X2 into R0, wire only
+     - 
+     - 
+     - +17.7
+     - +12.3
+   * - R0 into R1, wire only
+     - 
+     - 
+     - +16.8
+     - +13.6
+   * - R1 into R2, the row
+     - 
+     - 
+     - +25.7
+     - +14.8
+   * - R2 into W1
+     - 
+     - 
+     - +22.8
+     - +19.8
+   * - M1 into M2, side information
+     - 
+     - 
+     - +30.7
+     - +14.4
+   * - M2 into the beat buffers
+     - 
+     - 
+     - +12.9
+     - +14.9
+   * - scan links
+     - 
+     - 
+     - +7.3
+     - +7.6
+
+The accumulate loop and the drain class gained setup on the new layout, and
+the drain class's worst path no longer runs through the sums, whose operand now
+passes an AND with a register of the bank. We did not trace the rest of the
+change path by path. The worst class of release 1.5 is M2 into the checksum's
+first stage, whose two registers now sit behind the M2 and C1 gates. The
+wire-only links lost up to 16 ps of hold where their stages hang from
+different gates, and the hold repair covered them.
+
 Not checked
 -----------
 
