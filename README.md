@@ -111,8 +111,8 @@ or a failing test. These points remain open:
   sign-off's `equiv` caught it, so a future patch may need the same loop.
 * Release 1.2's half-row sums close at +43 ps with 725 ps of clock to data,
   not the plan's 670 ps.
-* The timing lists of releases 1.1 and 1.2 (`runs/19-timing-list-1.1.txt` and
-  `runs/19-timing-list-1.2.txt`) were made with the router's timer, which on
+* The timing lists by class of releases 1.1 and 1.2 (run 19) were made with
+  the router's timer, which on
   release 1.3's layout read register-to-register hold up to 25 ps and port
   paths up to 44 ps away from sign-off's. They were not made again. The lists
   of releases 1.3 and 1.5 use the open timer and agree with sign-off.
