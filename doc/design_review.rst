@@ -512,7 +512,7 @@ faults were shown, and seven smaller items were taken into the plan.
        SS on release 1.3) cross gate branches.
      - minor
      - The class is listed with the accumulate loop before the RTL is written.
-     - *Timing list of release 1.3* in ``runs/``, sign-off ``slack``
+     - ``make timing-list-1.3``, sign-off ``slack``
    * - P5
      - Sign-off mutates the RTL without assertions, so a gate enable stuck at 1
        survives wherever it changes no port, and an added bench does not count

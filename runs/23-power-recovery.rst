@@ -293,10 +293,10 @@ buffers (``make build/lowpower/layout/bank_gates.png``).
 Timing by class
 ---------------
 
-The classes that the new gates split, on release 1.3's layout (*Timing list of
-release 1.3*) and on run 44's (``make lowpower-timing-list``, written to
-``runs/23-timing-list-1.5.txt``), each timed as sign-off times it and checked
-endpoint by endpoint against sign-off's own slack lists:
+The classes that the new gates split, on release 1.3's layout (``make
+timing-list-1.3``) and on run 44's (``make lowpower-timing-list``), each timed
+as sign-off times it and checked endpoint by endpoint against sign-off's own
+slack lists:
 
 .. list-table::
    :header-rows: 1
