@@ -385,6 +385,35 @@ first stage, whose two registers now sit behind the M2 and C1 gates. The
 wire-only links lost up to 16 ps of hold where their stages hang from
 different gates, and the hold repair covered them.
 
+Verification
+------------
+
+* The locked bench passes all 12 runs on the release 1.5 RTL, with the
+  workload at 0.629, in the simulator and at sign-off (``bench`` 16 of 16).
+* ``make lockstep`` drives release 1.4's and release 1.5's RTL with the
+  stimulus of all 12 runs and compares all 14 outputs in every cycle: 12 of 12
+  equal (``reset_core`` over 37,625 cycles, ``workload`` over 10,159). ``make
+  lockstep-plant`` makes ``up_ready`` rise a cycle late after it falls. The
+  locked bench passes that in 12 of 12 runs, and the compare fails in 12 of 12,
+  first at cycle 151 on ``up_ready``.
+* A first version with R1's base behind the R1 gate passed the locked bench and
+  failed the compare in ``reset_core``, ``reset_both`` and ``bus_error`` on
+  ``dr_data`` while ``dr_valid`` was low. The base went back onto the bank's
+  enable.
+* Coverage 100% of lines and 99.4% of branches by the locked bench. Mutants
+  93.3% of all and 85% of control with the locked bench alone, which counts at
+  a release, and 96.7% and 95% with the extra bench that binds the lockstep
+  checker. The extra bench catches the base gate's enable stuck at 1, its
+  ``capture`` term stuck at 1 and a queue's room count stuck, which change
+  ``dr_data`` in reset or move ``up_ready``. Two survive it: the reset of the
+  drain's ``accumulate_last``, lost only by a reset shorter than the specified
+  minimum (as in every release), and R2's gate opened in reset whatever its
+  enable, which changes no port in any run and which the proof did not decide.
+* The four-state reset check, the scan shift through every chain and the proof
+  of the routed netlist against the RTL passed (``make lowpower-checks``).
+* The gate enables were listed on the routed layout with sign-off's extraction
+  (above), not at placement.
+
 Not checked
 -----------
 
