@@ -652,7 +652,16 @@ configuration ``signoff/bev_splat_lowpower.toml``, and its views and spare list
 are committed in ``views/1.5``. A lockstep compare with release 1.4's RTL
 (``make lockstep``) runs in CI and as an extra bench in the mutant check.
 
-Release 1.5 (run 44 on commit 2d79973):
+``make signoff`` on a fresh clone of commit 2d79973 with an empty ``build/``
+took 142 minutes on the machine's 15 cores. It rebuilt releases 1.0 to 1.4 to
+their earlier final DEFs and release 1.5 to the development run's, ran every
+own check on all six layouts, and gave ``SIGNOFF PASS`` for all six. ``signoff
+run signoff/bev_splat_lowpower.toml --release`` on the same layout passed with
+nothing open, faults 9 of 9 (run 45, *Release 1.5: power recovery on the
+compact outline*).
+
+Release 1.5 (run 44 on commit 2d79973, repeated by run 45 on a fresh clone with
+the same final DEF):
 
 .. list-table::
    :header-rows: 1
@@ -707,7 +716,7 @@ Release 1.5 (run 44 on commit 2d79973):
      - sign-off ``goals``
    * - coverage and mutants
      - 90% of lines and branches, 85% and 70% of mutants
-     - 100%, 99.4%; 96.7%, 95% with the extra bench (93.3%, 85% with the locked bench alone)
+     - 100%, 99.4%; 96.7%, 95% with the extra bench (93.3%, 85% with the locked bench alone, at the release)
      - sign-off ``coverage``, ``mutants``
    * - hold buffers
      - counted against release 1.3's 2,133

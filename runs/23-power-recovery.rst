@@ -5,8 +5,9 @@ Release 1.5 has the function of release 1.4 with clock gates in place of load
 enables, laid out anew on release 1.3's outline. Its goal is a logic power of
 at most 27.0 mW on the workload. Runs 37 to 44 took it from the first layout to
 the goal, each judged by sign-off's power check on the routed layout
-(``signoff run signoff/bev_splat_lowpower.toml --only power``), and run 44 is
-the release candidate. Every run used 4 threads for the layout stages and 8
+(``signoff run signoff/bev_splat_lowpower.toml --only power``). Run 44 is the
+release candidate with its full sign-off, and run 45 repeats it from a fresh
+clone with all six releases (section Release run). Every run used 4 threads for the layout stages and 8
 for the router.
 
 .. image:: images/lowpower-1.5.png
@@ -413,6 +414,43 @@ Verification
   of the routed netlist against the RTL passed (``make lowpower-checks``).
 * The gate enables were listed on the routed layout with sign-off's extraction
   (above), not at placement.
+
+Release run
+-----------
+
+Run 45 is ``make signoff`` on a fresh clone of commit 2d79973 with an empty
+``build/`` and an empty ``HOME``. It took 142 minutes on the machine's 15
+cores. It rebuilt releases 1.0 to 1.4 to their earlier final DEFs
+(``b1922fbe``, ``d4aa6642``, ``77560869``, ``5fc9e418`` and ``1e610132``) and
+release 1.5 to run 44's (``5036726a``), and every own check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bev_splat: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS bev_splat_saturation: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_1200: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_compact: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_compact_eco: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bev_splat_lowpower: 32 passed; not applicable: antenna, levels
+   view hold: 7 passed, 0 failed (at most 2.0 ps more slack than sign-off)
+
+``signoff run signoff/bev_splat_lowpower.toml --release`` on the same clone
+then passed with nothing open, in 16 minutes. At a release the extra bench is
+left out, so the mutant check judged the locked bench alone, with the five
+survivors named under Verification:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 286 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 248 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bev_splat_lowpower: 32 passed; not applicable: antenna, levels
+
+CI on another fresh clone of 2d79973 with an empty ``HOME`` gave ``ci: 12
+passed, 0 failed`` in 14 minutes, run beside the first hour of run 45. The
+commits after 2d79973 change documents, the run record and the target of the
+timing list by class only.
 
 Not checked
 -----------

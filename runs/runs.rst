@@ -459,3 +459,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,849
      - 23-power-recovery
+   * - 45
+     - release 1.5, commit 2d79973, from a fresh clone with all six releases, then ``--release``
+     - SIGNOFF PASS for all six releases, release
+     - +45.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,849
+     - 23-power-recovery
