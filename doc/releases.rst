@@ -742,7 +742,7 @@ Open:
   assumed for each SRAM and activity from a run without cell delays.
 * The sizing recovery changed nothing on the release layout. Its repair takes a
   round back whole when the last step ends a little below its aim, which
-  happened in three of the four runs that used it.
+  happened in three of the five runs that used it.
 * Two mutants survive the extra bench: the reset of the drain's
   ``accumulate_last`` (as in every release) and R2's gate opened in reset
   regardless of its enable, which changes no port in any run and which the
