@@ -120,9 +120,10 @@ What moved each step
   almost every cycle while those registers load only during a drain, and the
   accumulate adder drew 0.77 mW in cycles in which R2 takes nothing. Holding
   those operands at zero saved 1.25 mW of combinational power.
-* Run 40's sizing recovery gained 0.13 mW. In runs 41, 43 and 44 the repair
-  took its whole round back, because its last step ended a little below the
-  slack it aimed at, so it changed nothing there.
+* Run 40's sizing recovery gained 0.13 mW, and run 42's kept 5,229 resized
+  cells. In runs 41, 43 and 44 the repair took its whole round back, because
+  its last step ended a little below the slack it aimed at, so it changed
+  nothing there.
 * Run 41's three gates saved 0.08 mW of registers, but the clock network rose
   by 0.87 mW. The tree builder made 1,222 leaf buffers where it had made 661
   with the same settings on run 39's placement, with most leaves driving 6 to 14
