@@ -83,6 +83,9 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 -include flow/viewfix.mk
 -include flow/power_groups.mk
 -include flow/timing_list_1.3.mk
+-include flow/bank16.mk
+-include flow/bank16_verify.mk
+-include flow/bank16_layout.mk
 
 # SUPPLY BUMPS
 # The bump feed points for the drop check follow the die and its M9 straps,

@@ -26,9 +26,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has a typical view only, so it gets twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The register files have a typical view only, so they get twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
