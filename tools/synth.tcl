@@ -11,13 +11,15 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
+set macro fakeregfile_128x64
+if {[info exists ::env(SYNTH_MACRO)] && $::env(SYNTH_MACRO) ne ""} { set macro $::env(SYNTH_MACRO) }
+read_liberty $lib_dir/$macro.lib
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $kit/lef/fakeregfile_128x64.lef
+read_lef $kit/lef/$macro.lef
 flow_source $kit/setRC.tcl
 
 # CELL CHOICE
