@@ -24,7 +24,7 @@ heading. The specification's limit is in the first column.
 | setup slack at SS, 0.63 V, 100 C, 5% OCV, core period 941.18 ps (1.2: 833.33 ps) | +41.7 ps | +39.5 ps | +30.3 ps | +41.6 ps | +41.6 ps | +45.3 ps |
 | hold slack at SS and FF, none negative | +8.6 ps | +6.6 ps | +7.5 ps | +7.3 ps | +7.3 ps | +7.6 ps |
 | SLVT share, at most 28% of cells | 3.9% | 3.9% | 5.9% | 2.6% | 2.6% | 3.6% |
-| static drop per rail, at most 3% (estimate) | VDD 2.08%, VSS 2.12% | VDD 2.08%, VSS 2.12% | VDD 2.37%, VSS 2.41% | VDD 2.61%, VSS 2.54% | VDD 2.61%, VSS 2.54% | 2.44% |
+| static drop per rail, at most 3% (estimate) | VDD 2.08%, VSS 2.12% | VDD 2.08%, VSS 2.12% | VDD 2.37%, VSS 2.41% | VDD 2.61%, VSS 2.54% | VDD 2.61%, VSS 2.54% | VDD 2.44%, VSS 2.39% |
 | global-route overflow 0, pin order unchanged | 0, 583 pins in order | 0, pin order kept | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order |
 | sustained throughput, at least 0.55 per lane per cycle, bit-exact | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 |
 | clock-pin slew, at most 60 ps at TT, every corner and mode | - | - | 28.9 ps | 28.7 ps | 28.7 ps | 34.1 ps |
