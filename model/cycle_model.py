@@ -2,8 +2,9 @@ import argparse
 import random
 import sys
 from collections import deque
+from pathlib import Path
 
-from bev_model import BANKS, CHANNELS, ROWS, Beat, BevSplat, product
+from bev_model import BANKS, CELLS, CHANNELS, ROWS, Beat, BevSplat, product
 
 QUEUE_DEPTH = 8
 GRANTS_PER_BANK = 2
@@ -12,6 +13,7 @@ INPUT_BUFFER_DEPTH = 2
 DRAIN_FIFO_DEPTH = 5
 CLEAR_CYCLES = 128
 REQUIRED_THROUGHPUT = 0.55
+CELLS_PER_DRAIN_READ = 8
 
 
 class Slot:
@@ -24,10 +26,15 @@ class Slot:
 # computes the next values from those alone, so one call is one clock edge.
 class CycleModel:
 
-    def __init__(self, lanes, source, shift=4):
+    def __init__(self, lanes, source, shift=4, banks=BANKS, queue_depth=QUEUE_DEPTH):
+        if banks & (banks - 1) or banks % CELLS_PER_DRAIN_READ or banks > CELLS:
+            raise ValueError(f"{banks} banks do not split the tile into whole drain reads")
         self.lanes = lanes
         self.source = source
         self.shift = shift
+        self.banks = banks
+        self.bank_bits = banks.bit_length() - 1
+        self.queue_depth = queue_depth
         self.reference = BevSplat(lanes)
         self.cycle = 0
 
@@ -42,11 +49,11 @@ class CycleModel:
         self.beat_buffer = deque()
         self.slot = None
         self.last_left_slot = False
-        self.queues = [deque() for _ in range(BANKS)]
+        self.queues = [deque() for _ in range(banks)]
 
         # bank pipelines X1, X2, R0 to R3
-        self.bank_stages = [[None] * 6 for _ in range(BANKS)]
-        self.tile = [[[0] * CHANNELS for _ in range(BANKS)] for _ in range(ROWS)]
+        self.bank_stages = [[None] * 6 for _ in range(banks)]
+        self.tile = [[[0] * CHANNELS for _ in range(banks)] for _ in range(CELLS // banks)]
 
         # pass control and drain
         self.clear_count = CLEAR_CYCLES
@@ -81,15 +88,15 @@ class CycleModel:
         input_pops = len(self.input_buffer) > 0 and (self.m1 is None or m1_moves)
 
         # arbitration on the slot
-        grants = [[] for _ in range(BANKS)]
+        grants = [[] for _ in range(self.banks)]
         if self.slot is not None:
             for lane in range(self.lanes):
                 if not self.slot.pending >> lane & 1:
                     continue
-                bank = self.slot.beat.index[lane] & 7
+                bank = self.slot.beat.index[lane] & (self.banks - 1)
                 # The arbiter sees a pop one cycle late, so room is counted
                 # from the occupancy register alone.
-                room = QUEUE_DEPTH - len(self.queues[bank])
+                room = self.queue_depth - len(self.queues[bank])
                 if len(grants[bank]) < min(GRANTS_PER_BANK, room):
                     grants[bank].append(lane)
         granted_mask = sum(1 << lane for bank in grants for lane in bank)
@@ -102,7 +109,7 @@ class CycleModel:
                        and self.banks_idle())
 
         # bank pipelines and write
-        for bank in range(BANKS):
+        for bank in range(self.banks):
             stages = self.bank_stages[bank]
             written = stages[5]
             if written is not None:
@@ -116,12 +123,12 @@ class CycleModel:
         # queue writes
         if self.slot is not None:
             beat = self.slot.beat
-            for bank in range(BANKS):
+            for bank in range(self.banks):
                 for lane in grants[bank]:
                     products = [product(beat.feature[channel], beat.weight[lane])
                                 for channel in range(CHANNELS)]
-                    self.queues[bank].append((beat.index[lane] >> 3, products))
-                assert len(self.queues[bank]) <= QUEUE_DEPTH
+                    self.queues[bank].append((beat.index[lane] >> self.bank_bits, products))
+                assert len(self.queues[bank]) <= self.queue_depth
             self.slot.pending &= ~granted_mask
 
         # slot reload
@@ -197,10 +204,15 @@ class CycleModel:
             self.drain_fifo.append(shifted)
         if self.drain_stages[1] is not None:
             self.rows_summed += 1
+        # Read k takes eight banks of one row: with sixteen banks, row k/2 of
+        # banks 0 to 7 for even k and of banks 8 to 15 for odd k.
         macro_output = None
         if read_row is not None:
-            macro_output = self.tile[read_row]
-            self.tile[read_row] = [[0] * CHANNELS for _ in range(BANKS)]
+            reads_per_row = self.banks // CELLS_PER_DRAIN_READ
+            row = self.tile[read_row // reads_per_row]
+            first = read_row % reads_per_row * CELLS_PER_DRAIN_READ
+            macro_output = row[first:first + CELLS_PER_DRAIN_READ]
+            row[first:first + CELLS_PER_DRAIN_READ] = [[0] * CHANNELS for _ in range(CELLS_PER_DRAIN_READ)]
         self.drain_stages = [macro_output] + self.drain_stages[:2]
         assert len(self.drain_fifo) <= DRAIN_FIFO_DEPTH
 
@@ -229,20 +241,18 @@ def workload_source(lanes, pass_beats, rng):
     return next_beat
 
 
-def run(lanes, passes, pass_beats, seed):
-    rng = random.Random(seed)
-    model = CycleModel(lanes, workload_source(lanes, pass_beats, rng))
+def measure(model, passes, cycle_limit):
     while len(model.pass_take_cycles) <= passes or not model.pass_take_cycles[passes]:
         model.step()
-        if model.cycle > passes * pass_beats * 4 + 1000:
+        if model.cycle > cycle_limit:
             raise RuntimeError("the model stopped making progress")
 
     # Whole passes run from a pass's first beat to the next pass's first beat.
-    first = model.pass_take_cycles[0][0]
-    following = model.pass_take_cycles[passes][0]
-    whole = passes * pass_beats / (following - first)
-
     takes = model.pass_take_cycles[:passes]
+    first = takes[0][0]
+    following = model.pass_take_cycles[passes][0]
+    whole = sum(len(cycles) for cycles in takes) / (following - first)
+
     inside = sum(len(cycles) / (cycles[-1] - cycles[0] + 1) for cycles in takes) / passes
 
     # mean cycles from the last beat to drain start, through the drain, and to the next beat
@@ -250,7 +260,44 @@ def run(lanes, passes, pass_beats, seed):
     drain = sum(model.drain_done_cycles[n] - model.drain_start_cycles[n] for n in range(passes)) / passes
     restart = sum(model.pass_take_cycles[n + 1][0] - model.drain_done_cycles[n]
                   for n in range(passes)) / passes
-    return whole, inside, flush, drain, restart
+    return whole, inside, flush, drain, restart, following - first
+
+
+def run(lanes, passes, pass_beats, seed, banks=BANKS, queue_depth=QUEUE_DEPTH):
+    rng = random.Random(seed)
+    model = CycleModel(lanes, workload_source(lanes, pass_beats, rng), banks=banks, queue_depth=queue_depth)
+    return measure(model, passes, passes * pass_beats * 4 + 1000)[:5]
+
+
+# BENCH BEATS
+# The beats that a testbench run took, as the transaction monitor prints them:
+# TXN beat CYCLE FEATURE WEIGHTS INDICES MASK CAMERA LAST, with hex fields.
+
+def read_bench_beats(path, lanes):
+    beats = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields[:2] != ["TXN", "beat"]:
+            continue
+        feature, weights, indices, mask, camera = (int(field, 16) for field in fields[3:8])
+        beats.append(Beat(feature=tuple((feature >> 8 * channel & 0xFF ^ 0x80) - 0x80 for channel in range(CHANNELS)),
+                          weight=[weights >> 8 * lane & 0xFF for lane in range(lanes)],
+                          index=[indices >> 10 * lane & 0x3FF for lane in range(lanes)],
+                          mask=mask,
+                          camera=camera,
+                          last=fields[8] == "1"))
+    return beats
+
+
+# Every pass that the next pass follows is measured, so the last pass only
+# marks where the one before it ends.
+def run_beats(lanes, beats, banks=BANKS, queue_depth=QUEUE_DEPTH):
+    passes = sum(beat.last for beat in beats) - 1
+    if passes < 1 or not beats[-1].last:
+        raise ValueError("the beats must end with a pass and hold at least two")
+    source = iter(beats)
+    model = CycleModel(lanes, lambda: next(source), banks=banks, queue_depth=queue_depth)
+    return measure(model, passes, len(beats) * 4 + 1000)
 
 
 def main():
@@ -259,13 +306,29 @@ def main():
     parser.add_argument("--passes", type=int, default=8)
     parser.add_argument("--pass-beats", type=int, default=2048)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--banks", type=int, default=BANKS)
+    parser.add_argument("--queue-depth", type=int, default=QUEUE_DEPTH)
+    parser.add_argument("--beats", type=Path, help="simulator log with the beats of a workload run")
     arguments = parser.parse_args()
+
+    if arguments.beats:
+        lanes = arguments.lanes[-1]
+        beats = read_bench_beats(arguments.beats, lanes)
+        whole, inside, flush, drain, restart, cycles = run_beats(lanes, beats, arguments.banks, arguments.queue_depth)
+        print(f"{'BANKS':>5} {'QUEUE':>5} {'beats':>6} {'cycles':>7} {'lane_throughput':>15} {'inside a pass':>14} "
+              f"{'flush':>7} {'drain':>7} {'restart':>8}")
+        print(f"{arguments.banks:>5} {arguments.queue_depth:>5} {len(beats):>6} {cycles:>7} {whole:>15.4f} "
+              f"{inside:>14.4f} {flush:>7.1f} {drain:>7.1f} {restart:>8.1f}")
+        if whole < REQUIRED_THROUGHPUT:
+            print(f"lane_throughput under {REQUIRED_THROUGHPUT}")
+            sys.exit(1)
+        return
 
     print(f"{'LANES':>5} {'lane_throughput':>15} {'inside a pass':>14} {'flush':>7} {'drain':>7} {'restart':>8}")
     short = False
     for lanes in arguments.lanes:
-        whole, inside, flush, drain, restart = run(lanes, arguments.passes,
-                                                   arguments.pass_beats, arguments.seed)
+        whole, inside, flush, drain, restart = run(lanes, arguments.passes, arguments.pass_beats, arguments.seed,
+                                                   arguments.banks, arguments.queue_depth)
         print(f"{lanes:>5} {whole:>15.4f} {inside:>14.4f} {flush:>7.1f} {drain:>7.1f} {restart:>8.1f}")
         short |= whole < REQUIRED_THROUGHPUT
     if short:
