@@ -10,6 +10,14 @@ function of release 1.1. Release 1.5 has the function of release 1.4 at every
 port in every cycle, including the value of ``dr_data`` while ``dr_valid`` is low,
 and changes only its clock gating.
 
+Release 1.6 keeps every port, register, reset and result of release 1.5. Only
+the cycles in which ``up_ready`` accepts beats change, because the tile is
+held in sixteen banks, so more beats are taken per cycle on average (see
+*Throughput*). Every drain beat and every AXI response is the same and comes in
+the same order, and ``up_ready`` rises after a core reset in the same cycle as
+in release 1.5. The value of ``dr_data`` while ``dr_valid`` is low is not
+specified from release 1.6 on.
+
 Ports
 -----
 
@@ -249,7 +257,8 @@ value of -129 that rounds up to -128 (``a / 2^s`` from -128.5 up to but not
 including -128) is not counted, even though the drain takes its saturation
 decision on the shifted value.
 
-Bank b of the tile holds cells 8r+b. Each of the eight banks counts the clipped
+Bank b of the tile holds cells 8r+b (from release 1.6, drain slot b holds them
+for its two banks). Each of the eight banks counts the clipped
 bytes of its own cells as they are drained, next to its bank sum, up to 512 (128
 cells of four channels). The drain adds the eight bank counts in the same two
 steps as the drain sum, first two halves of four banks and then the total, which
@@ -489,4 +498,10 @@ must average at least 0.55 contributions per lane per cycle over whole passes of
 2,048 beats, with the flush, the drain and the restart counted. A pass is
 counted from the edge at which its first beat is taken to the edge at which the
 first beat of the next pass is taken. The workload run prints
-``FIGURE lane_throughput`` with that figure.
+``FIGURE lane_throughput`` with that figure. Release 1.6 must average at least
+0.75 on the same workload.
+
+The number of beats taken in a given cycle depends on the cells of the beats
+before it, so software and testbenches must not expect a beat to be taken in a
+particular cycle. Register values that count or sum accepted beats are exact at
+the compare of each pass, whatever the cycles in which the beats were taken.
