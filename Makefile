@@ -212,22 +212,36 @@ handoff-update: handoff
 	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
 	git status --short views
 
-# HOLD AT THE PORTS
+# HOLD AND SETUP AT THE PORTS
 # The FF view is timed in a one-cell wrapper under the functional SDC, and its
 # worst hold slack for each group of ports is set beside sign-off's FF figure.
-# It fails only on an input that it cannot find or read.
+# The SS view is timed the same way for setup against sign-off's SS figure.
+# Both fail only on an input that they cannot find or read.
 VIEW_HOLD_LIB ?= $(HANDOFF_DIR)/bev_splat_ff.lib
 VIEW_HOLD_SIGNOFF ?= build/signoff/bev_splat/timing/func/FF
 VIEW_HOLD_REPORT ?= $(HANDOFF_LOGS)/view_hold_ff.txt
+VIEW_SETUP_LIB ?= $(HANDOFF_DIR)/bev_splat_ss.lib
+VIEW_SETUP_SIGNOFF ?= build/signoff/bev_splat/timing/func/SS
+VIEW_SETUP_REPORT ?= $(HANDOFF_LOGS)/view_setup_ss.txt
+
+.PHONY: view-setup-compare
+
+# Use: $(call view_compare,CHECK,CORNER,LIB,SIGNOFF,REPORT)
+define view_compare
+	@mkdir -p $(dir $(5))
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CHECK=$(1) VIEW_CORNER=$(2) \
+	  VIEW_LIB=$(abspath $(3)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	  SIGNOFF_TIMING=$(abspath $(4)) VIEW_REPORT=$(abspath $(5)) $(grade_settings) \
+	  $(PNR) -log $(basename $(5)).log scripts/view_hold_compare.tcl > /dev/null \
+	  || { tail -n 20 $(basename $(5)).log; exit 1; }
+	@cat $(5)
+endef
 
 view-hold-compare:
-	@mkdir -p $(dir $(VIEW_HOLD_REPORT))
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CORNER=ff \
-	  VIEW_LIB=$(abspath $(VIEW_HOLD_LIB)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
-	  SIGNOFF_TIMING=$(abspath $(VIEW_HOLD_SIGNOFF)) VIEW_HOLD_REPORT=$(abspath $(VIEW_HOLD_REPORT)) $(grade_settings) \
-	  $(PNR) -log $(basename $(VIEW_HOLD_REPORT)).log scripts/view_hold_compare.tcl > /dev/null \
-	  || { tail -n 20 $(basename $(VIEW_HOLD_REPORT)).log; exit 1; }
-	@cat $(VIEW_HOLD_REPORT)
+	$(call view_compare,hold,ff,$(VIEW_HOLD_LIB),$(VIEW_HOLD_SIGNOFF),$(VIEW_HOLD_REPORT))
+
+view-setup-compare:
+	$(call view_compare,setup,ss,$(VIEW_SETUP_LIB),$(VIEW_SETUP_SIGNOFF),$(VIEW_SETUP_REPORT))
 
 # FULL SIGN-OFF
 # Everything from the sources to GDS, the project's own checks of what the

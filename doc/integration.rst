@@ -302,7 +302,98 @@ hold from the clock arrival at which sign-off starts it (see Hand-off views),
 so its input hold arcs are 10.6 to 13.2 ps higher than the writer alone gives, and it
 needs no added margin. Against sign-off it reads -0.3 to -4.3 ps at the inputs
 and -10.7 to -12.6 ps at the outputs (``make lowpower-view-hold-compare``).
-The pin names, directions and capacitances are unchanged.
+The pin names, directions and capacitances are unchanged. Release 1.5.1
+replaces these views.
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 is release 1.5 with new Liberty views and nothing else. Its
+final DEF is release 1.5's byte for byte (sha256 beginning 5036726a), so the
+masks, the LEF, the spare list and every sign-off figure are release 1.5's.
+Its views are committed in ``views/1.5`` in place of release 1.5's.
+
+Release 1.5's SS view read 18 to 23 ps more setup slack at the inputs than
+sign-off. Sign-off starts an input's setup path at the late clock arrival of
+its budget's reference register, which on this layout at SS lies 23.2 ps
+(``clk``) and 18.6 ps (``axi_clk``) after the mean insertion (timed flat with
+sign-off's reference registers), while the view's budgets are read against
+the mean. This is the mirror of the hold case that
+release 1.5 corrected. Release 1.5.1 raises every input setup arc by the
+distance from the mean to the late arrival, measured by ``flow/views.tcl`` on
+the layout: 23.55 ps (``clk``) and 18.59 ps (``axi_clk``) at SS. The output
+arcs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View against sign-off, worst slack at each port group
+     - Release 1.5
+     - Release 1.5.1
+   * - SS, setup at the ``up_``, ``dr_`` and AXI4-Lite inputs
+     - +23.0, +23.2 and +18.1 ps
+     - -0.5, -0.3 and -0.5 ps
+   * - SS, setup at the outputs
+     - -18.9 to -23.8 ps
+     - -18.9 to -23.8 ps
+   * - FF, hold at the ``up_``, ``dr_`` and AXI4-Lite inputs
+     - -0.7, -4.3 and -0.3 ps
+     - -0.7, -4.3 and -0.3 ps
+   * - FF, hold at the outputs
+     - -10.7 to -12.6 ps
+     - -10.7 to -12.6 ps
+
+The figures come from ``make lowpower-view-setup-compare`` and ``make
+lowpower-view-hold-compare`` on the release's sign-off run. A positive figure
+means that the view reads more slack than sign-off. Neither view of release
+1.5.1 needs a margin at the ports.
+
+Releases 1.0 to 1.4 keep their views, with the writer's arcs. Their SS views
+read more setup slack at the inputs than sign-off, so input setup must be read
+from them with 26 ps of margin. The outputs read less, so they need none.
+``make release-view-compare`` gave these figures against each release's own
+sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``up_`` inputs
+     - ``dr_`` inputs
+     - AXI4-Lite inputs
+     - outputs
+   * - 1.0
+     - +23.6 ps
+     - +23.5 ps
+     - +13.0 ps
+     - -19.8 to -24.7 ps
+   * - 1.1
+     - +25.0 ps
+     - +24.9 ps
+     - +5.0 ps
+     - -19.7 to -26.0 ps
+   * - 1.2
+     - +22.7 ps
+     - +22.8 ps
+     - +6.3 ps
+     - -18.1 to -23.1 ps
+   * - 1.3
+     - +21.7 ps
+     - +21.8 ps
+     - +16.4 ps
+     - -17.6 to -22.5 ps
+   * - 1.4
+     - +21.0 ps
+     - +21.1 ps
+     - +17.0 ps
+     - -17.6 to -21.8 ps
+
+Sign-off lists an input only where its path is an endpoint's worst, which
+holds for 5 to 9 of the 32 timed AXI4-Lite inputs, so that column can read
+low. Timed flat at SS with sign-off's reference registers, every AXI4-Lite
+input of these releases read 16.3 to 19.6 ps more slack in the view than in
+the layout, and every ``up_`` and ``dr_`` input within 0.2 ps of the table.
+The 26 ps margin covers both.
 
 Hand-off views
 --------------
@@ -328,7 +419,7 @@ them.
      - outline, pins on M5 and M7, supply straps on M9 and obstructions over the whole outline (see Edges and keep-outs)
      - yes
    * - Liberty, SS
-     - timing of every port against ``clk`` and ``axi_clk`` at 0.63 V and 100 C, for setup
+     - timing of every port against ``clk`` and ``axi_clk`` at 0.63 V and 100 C, for setup. Up to release 1.4, input setup must be read from this view with 26 ps of margin (see Release 1.5.1)
      - yes
    * - Liberty, FF
      - the same at FF, for hold. Hold at the ports must be read from this view with 15 ps of margin (see below)
@@ -370,9 +461,12 @@ distance, measured on their own layout (13.2 ps for ``clk`` and 10.6 ps for
 ``axi_clk`` at FF), and ``scripts/check_view_hold.py`` fails the release when
 the FF view reads more than 2 ps above sign-off at any port group. The views of
 releases 1.0 to 1.4 are kept as committed, with the 15 ps margin. The same
-origin makes the SS views read about 17 to 21 ps more setup slack at the inputs
-than sign-off (measured once on release 1.4's views, outside the project's
-checks), and no release corrects their setup arcs yet.
+origin makes the SS views read more setup slack at the inputs than sign-off,
+by the distance from the mean to the late arrival at the reference register.
+Release 1.5.1's views raise every input setup arc by that distance, and
+``make lowpower-view-setup-compare`` fails the release when the SS view reads
+more than 2 ps above sign-off at any port group. The SS views of releases 1.0
+to 1.4 are kept as committed, with the 26 ps margin at the inputs.
 
 Pin order
 ---------

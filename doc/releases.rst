@@ -754,6 +754,67 @@ Open:
 * The ``rtl`` check leaves 69 checksum compare points to random cycles, and
   ``equiv`` and the own check prove the routed netlist.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 renews release 1.5's two Liberty views and changes nothing
+else. Its final DEF is release 1.5's byte for byte (sha256 beginning
+5036726a, after ``make lowpower-final`` had rebuilt the layout from the
+sources), and its LEF and spare list equal release 1.5's. Every input setup
+arc of the views in ``views/1.5`` is raised to the late clock arrival at its
+budget's reference register, where sign-off starts the path, as release 1.5
+raised the hold arcs to the early arrival (*Integration notes for
+bev_splat*, Release 1.5.1). The views are written by ``make
+lowpower-handoff-update``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Judged by
+   * - SS view against sign-off, setup at every input group
+     - within 2 ps or pessimistic
+     - -0.3 to -0.5 ps (+18.1 to +23.2 ps in release 1.5)
+     - own check ``make lowpower-view-setup-compare``
+   * - FF view against sign-off, hold at every input group
+     - within 2 ps or pessimistic
+     - -0.3 to -4.3 ps, as in release 1.5
+     - own check ``make lowpower-view-hold-compare``
+   * - final DEF
+     - release 1.5's
+     - the same, byte for byte
+     - sha256 of ``build/lowpower/layout/final.def``
+   * - views of releases 1.0 to 1.4
+     - unchanged
+     - rebuilt byte for byte from their layouts
+     - ``make handoff-views`` on each release's layout and extraction, then ``cmp``
+   * - both checks fail on views that read too much slack
+     - each caught
+     - hold +8.9 to +12.5 ps, setup +18.1 to +23.2 ps at the three input groups
+     - own check ``make kind-view-check``
+   * - sign-off, release run
+     - pass
+     - ``SIGNOFF PASS``, 32 passed, faults 9 of 9, record 17 of 17, the figures of release 1.5
+     - ``signoff run signoff/bev_splat_lowpower.toml --release``
+
+Closed: the SS view of release 1.5 read 18 to 23 ps more setup slack at the
+inputs than sign-off. Release 1.5.1's reads 0.3 to 0.5 ps less, and ``make
+lowpower-signoff`` now fails when either view reads more than 2 ps above
+sign-off at any port group.
+
+Open:
+
+* The output arcs are the writer's. The outputs read 18.9 to 23.8 ps less
+  setup slack than sign-off at SS and 10.7 to 12.6 ps less hold slack at FF,
+  which is safe but wastes that much of the neighbours' budget.
+* Sign-off lists an input only where its path is an endpoint's worst, 9 of
+  the 32 timed AXI4-Lite inputs at SS and 22 at FF, so the checks judge that
+  group on those inputs alone.
+* Releases 1.0 to 1.4 keep their views. Input setup is read from their SS
+  views with 26 ps of margin and input hold from their FF views with 15 ps.
+
 Planted faults
 --------------
 

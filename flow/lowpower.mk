@@ -9,6 +9,7 @@ LOWPOWER_PATCH    := lowpower/rtl.patch
 LOWPOWER_CONFIG   := signoff/bev_splat_lowpower.toml
 LOWPOWER_RTL       = $(sort $(addprefix $(LOWPOWER_SRC)/,$(RTL_FILES) rtl/bev_tie.sv))
 LOWPOWER_EXTRACT  := build/signoff/extract_lowpower
+LOWPOWER_TIMING   := build/signoff/bev_splat_lowpower/timing/func
 LOWPOWER_COMMITTED_VIEWS := views/1.5
 LOWPOWER_MODELS   := models/fakeregfile_128x64.sv tests/models/icg_model.sv tests/models/tie_model.sv
 
@@ -97,7 +98,7 @@ LOWPOWER_MAKE = $(MAKE) STAMP_DIR=$(LOWPOWER_DIR) END_BANK_STRAPS=$(COMPACT_END_
   CLOCK_CLUSTER_BUFFER=$(LOWPOWER_CLUSTER_BUFFER) CROSSBAR_BOX=$(LOWPOWER_CROSSBAR_BOX) \
   CTS_ARGS='$(LOWPOWER_CTS_ARGS)' \
   RECOVERY_MARGINS=$(LOWPOWER_RECOVERY_MARGINS) \
-  XCHECK_DIR=$(LOWPOWER_DIR)/xcheck VIEW_HOLD_SIGNOFF=build/signoff/bev_splat_lowpower/timing/func/FF
+  XCHECK_DIR=$(LOWPOWER_DIR)/xcheck VIEW_HOLD_SIGNOFF=$(LOWPOWER_TIMING)/FF VIEW_SETUP_SIGNOFF=$(LOWPOWER_TIMING)/SS
 
 
 .PHONY: lowpower-synth lowpower-floorplan lowpower-place lowpower-groute lowpower-final
@@ -123,7 +124,7 @@ lowpower-final: lowpower-synth
 LOWPOWER_OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift equiv
 
 .PHONY: lowpower-checks lowpower-extract lowpower-handoff-views lowpower-handoff lowpower-handoff-update \
-  lowpower-signoff lowpower-ci lowpower-view-hold-compare
+  lowpower-signoff lowpower-ci lowpower-view-hold-compare lowpower-view-setup-compare
 
 lowpower-checks: lowpower-final
 	@status=0; \
@@ -134,8 +135,8 @@ lowpower-checks: lowpower-final
 	exit $$status
 
 # EXTRACTION AND VIEWS
-# The views count input hold from the early clock arrival at each budget's reference register,
-# as sign-off does, and carry the spare list.
+# The views count input hold from the early clock arrival at each budget's reference register
+# and input setup from the late one, as sign-off does, and carry the spare list.
 lowpower-extract: lowpower-final views
 	$(LOWPOWER_MAKE) extract
 
@@ -153,10 +154,15 @@ lowpower-handoff-update: lowpower-handoff
 	cp $(addprefix $(LOWPOWER_DIR)/views/,$(COMMITTED_VIEWS) bev_splat_spares.txt) $(LOWPOWER_COMMITTED_VIEWS)/
 	git status --short $(LOWPOWER_COMMITTED_VIEWS)
 
-# The FF view may read at most 2 ps more hold slack than sign-off at any port group.
+# The FF view may read at most 2 ps more hold slack than sign-off at any port group, and the SS
+# view at most 2 ps more setup slack.
 lowpower-view-hold-compare:
 	$(LOWPOWER_MAKE) view-hold-compare
-	$(PYTHON) scripts/check_view_hold.py --tolerance $(VIEW_HOLD_TOLERANCE) $(LOWPOWER_DIR)/layout/logs/view_hold_ff.txt
+	$(call judge_view,hold,$(LOWPOWER_DIR)/layout/logs/view_hold_ff.txt)
+
+lowpower-view-setup-compare:
+	$(LOWPOWER_MAKE) view-setup-compare
+	$(call judge_view,setup,$(LOWPOWER_DIR)/layout/logs/view_setup_ss.txt)
 
 # SIGN-OFF OF RELEASE 1.5
 # The frozen check compares ports, pins, pin order and outline with release 1.3's final DEF.
@@ -169,6 +175,7 @@ lowpower-signoff: views
 	$(MAKE) lockstep-ref || status=1; \
 	signoff run $(LOWPOWER_CONFIG) || status=1; \
 	$(MAKE) lowpower-view-hold-compare || status=1; \
+	$(MAKE) lowpower-view-setup-compare || status=1; \
 	exit $$status
 
 # The extra bench of the configuration binds a lockstep checker against release 1.4's renamed

@@ -4,6 +4,7 @@ import re
 import sys
 from pathlib import Path
 
+TITLE = re.compile(r"^(?P<check>setup|hold) at the ports, \S+ view ")
 HEADER = re.compile(r"^group\s+side\s+ports\s+\|")
 ROW = re.compile(
     r"^(?P<group>\S+)\s+(?P<side>input|output)\s+(?P<ports>\d+)\s+\|"
@@ -13,8 +14,13 @@ ROW = re.compile(
 )
 
 
-def read_rows(text):
+def read_rows(text, check):
     lines = text.splitlines()
+    title = TITLE.match(lines[0]) if lines else None
+    if not title:
+        raise ValueError("no title line naming the check and the view")
+    if title["check"] != check:
+        raise ValueError(f"the table compares {title['check']}, not {check}")
     starts = [number for number, line in enumerate(lines) if HEADER.match(line)]
     if len(starts) != 1:
         raise ValueError(f"expected one table header, found {len(starts)}")
@@ -32,32 +38,34 @@ def read_rows(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Judge the FF view's hold at the ports against sign-off.")
+    parser = argparse.ArgumentParser(description="Judge a view's slack at the ports against sign-off.")
     parser.add_argument("report", type=Path, help="table written by scripts/view_hold_compare.tcl")
+    parser.add_argument("--check", choices=("setup", "hold"), required=True, help="check that the table compares")
     parser.add_argument("--tolerance", type=float, required=True,
-                        help="ps by which the view may read more hold slack than sign-off")
+                        help="ps by which the view may read more slack than sign-off")
     args = parser.parse_args()
+    label = f"view {args.check}"
 
     try:
-        rows = read_rows(args.report.read_text())
+        rows = read_rows(args.report.read_text(), args.check)
     except (OSError, ValueError) as error:
-        print(f"view hold: FAILED, {args.report}: {error}")
+        print(f"{label}: FAILED, {args.report}: {error}")
         return 1
 
     failed = 0
     for row in rows:
-        label = f"{row['group']} {row['side']}"
+        group = f"{row['group']} {row['side']}"
         if row["difference"] == "-":
-            print(f"view hold: {label}: FAILED, no figure from the view or from sign-off")
+            print(f"{label}: {group}: FAILED, no figure from the view or from sign-off")
             failed += 1
             continue
         difference = float(row["difference"])
         if difference > args.tolerance:
-            print(f"view hold: {label}: FAILED, view {difference:+.1f} ps against sign-off at {row['view_port']}")
+            print(f"{label}: {group}: FAILED, view {difference:+.1f} ps against sign-off at {row['view_port']}")
             failed += 1
         else:
-            print(f"view hold: {label}: view {difference:+.1f} ps against sign-off")
-    print(f"view hold: {len(rows) - failed} passed, {failed} failed "
+            print(f"{label}: {group}: view {difference:+.1f} ps against sign-off")
+    print(f"{label}: {len(rows) - failed} passed, {failed} failed "
           f"(at most {args.tolerance:.1f} ps more slack than sign-off)")
     return 1 if failed else 0
 

@@ -1,4 +1,4 @@
-foreach name {PLATFORM_DIR MACRO_LIB VIEW_LIB VIEW_CORNER FUNC_SDC SIGNOFF_TIMING VIEW_HOLD_REPORT} {
+foreach name {PLATFORM_DIR MACRO_LIB VIEW_LIB VIEW_CORNER VIEW_CHECK FUNC_SDC SIGNOFF_TIMING VIEW_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "view_hold_compare: $name is not set" }
 }
 set table [file join $::env(SIGNOFF_TIMING) sta.tsv]
@@ -7,11 +7,26 @@ foreach file [list $::env(VIEW_LIB) $::env(MACRO_LIB) $::env(FUNC_SDC) $table] {
 }
 set port_groups {up_* dr_* axi_* irq}
 
+# The clock and reset pins have no budget and join no group.
+set unbudgeted {clk axi_clk rst_n axi_rst_n}
+
+# CHECK AND CORNER
+# Setup is read as the late path with max delays, hold as the early one.
+set check $::env(VIEW_CHECK)
+switch -- $check {
+  setup { set delay max }
+  hold { set delay min }
+  default { error "view_hold_compare: VIEW_CHECK is $check, not setup or hold" }
+}
+set tag [string toupper $::env(VIEW_CORNER)]
+if {[file tail $::env(SIGNOFF_TIMING)] ne $tag} {
+  error "view_hold_compare: $::env(SIGNOFF_TIMING) is not sign-off's timing at $tag"
+}
+
 # LIBRARIES
 # The cells are read for the driving cell that the constraints name, and the
 # SRAM view for the derate that names it. Neither is placed in the wrapper.
 set platform $::env(PLATFORM_DIR)
-set tag [string toupper $::env(VIEW_CORNER)]
 foreach vt {LVT RVT SLVT} {
   foreach family {AO OA SIMPLE INVBUF SEQ} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_*.lib*]] 0]
@@ -56,7 +71,7 @@ dict for {base indices} $buses {
     lappend connections "    .$base\($base\)"
   }
 }
-set wrapper [file join [file dirname $::env(VIEW_HOLD_REPORT)] view_hold_wrapper.v]
+set wrapper [file join [file dirname $::env(VIEW_REPORT)] view_${check}_wrapper.v]
 set handle [open $wrapper w]
 puts $handle "module bev_splat_wrapper ([join [dict keys $buses] {, }]);"
 puts $handle [join $declarations \n]
@@ -87,7 +102,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# HOLD AT THE VIEW'S PORTS
+# THE VIEW'S PORTS
 # {port {slack clock}}: an input by its check at the block pin and the clock
 # that launches it, an output by its own check and the clock that captures it.
 set view_slacks {}
@@ -99,9 +114,9 @@ dict for {name direction} $directions {
     set point [get_ports $name]
     set role endpoint_clock
   }
-  set slack [get_property $point slack_min]
+  set slack [get_property $point slack_$delay]
   if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-  set ends [find_timing_paths -path_delay min -to $point]
+  set ends [find_timing_paths -path_delay $delay -to $point]
   if {![llength $ends]} continue
   dict set view_slacks $name [list $slack [get_name [get_property [lindex $ends 0] $role]]]
 }
@@ -134,12 +149,12 @@ foreach line $lines {
       dict set signoff_origins $clock [expr {1000.0 * $time}]
     }
     slack {
-      if {[lindex $fields 1] ne "min"} continue
+      if {[lindex $fields 1] ne $delay} continue
       if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} {
         error "view_hold_compare: $table:$line_number: cannot read '$line'"
       }
       lassign $fields - - role - slack end start
-      if {$role ni {hold {output hold}}} continue
+      if {$role ni [list $check "output $check"]} continue
       set slack [expr {1000.0 * $slack}]
       foreach port [list $start $end] {
         if {![dict exists $directions $port]} continue
@@ -151,7 +166,7 @@ foreach line $lines {
   }
 }
 if {![dict size $signoff_ports] || ![dict size $signoff_slacks] || ![dict size $signoff_origins]} {
-  error "view_hold_compare: $table has no ports, hold slacks or reference arrivals"
+  error "view_hold_compare: $table has no ports, $check slacks or reference arrivals"
 }
 foreach name [dict keys $directions] {
   if {![dict exists $signoff_ports $name]} { error "view_hold_compare: $name of the view is no port in $table" }
@@ -160,7 +175,7 @@ foreach name [dict keys $directions] {
 # TABLE
 # The view's slack is also given at sign-off's budget origin: an input then
 # arrives later by the block's mean clock arrival, and an output is captured
-# that much later.
+# that much later. That costs an input setup slack and an output hold slack.
 proc worst {slacks ports} {
   set found {}
   foreach port $ports {
@@ -171,7 +186,7 @@ proc worst {slacks ports} {
   return $found
 }
 
-set report [list "hold at the ports, $tag view $::env(VIEW_LIB)" \
+set report [list "$check at the ports, $tag view $::env(VIEW_LIB)" \
   "against sign-off $::env(SIGNOFF_TIMING), slack in ps"]
 dict for {clock origin} $signoff_origins {
   if {![dict exists $wrapper_origins $clock]} { error "view_hold_compare: sign-off's clock $clock is not in $::env(FUNC_SDC)" }
@@ -186,7 +201,7 @@ dict for {port figure} $view_slacks {
   lassign $figure slack clock
   if {![dict exists $signoff_origins $clock]} { error "view_hold_compare: $table has no reference arrival of $clock" }
   set shift [expr {[dict get $signoff_origins $clock] - [dict get $wrapper_origins $clock]}]
-  if {[dict get $directions $port] eq "output"} { set shift [expr {-$shift}] }
+  if {($check eq "hold") == ([dict get $directions $port] eq "output")} { set shift [expr {-$shift}] }
   dict set aligned $port [list [expr {$slack + $shift}]]
 }
 dict for {port slack} $signoff_slacks { dict set signoff_slacks $port [list $slack] }
@@ -194,7 +209,7 @@ dict for {port slack} $signoff_slacks { dict set signoff_slacks $port [list $sla
 foreach pattern $port_groups {
   foreach side {input output} {
     set ports [lsort -dictionary [dict keys [dict filter $directions script {name direction} {
-      expr {$direction eq $side && [string match $pattern $name]}
+      expr {$direction eq $side && [string match $pattern $name] && $name ni $unbudgeted}
     }]]]
     if {![llength $ports]} continue
     set raw [worst $view_slacks $ports]
@@ -220,8 +235,8 @@ foreach pattern $port_groups {
 lappend report "" \
   "view: the view's worst slack, with the budgets counted from the clock edge at the block's pins" \
   "origin: the same with the budgets counted from sign-off's mean clock arrival" \
-  "timed: ports with a hold figure; sign-off gives an input only where its path is an endpoint's worst"
-set handle [open $::env(VIEW_HOLD_REPORT) w]
+  "timed: ports with a $check figure; sign-off gives an input only where its path is an endpoint's worst"
+set handle [open $::env(VIEW_REPORT) w]
 puts $handle [join $report \n]
 close $handle
 puts [join $report \n]
