@@ -315,10 +315,9 @@ Its views are committed in ``views/1.5`` in place of release 1.5's.
 
 Release 1.5's SS view read 18 to 23 ps more setup slack at the inputs than
 sign-off. Sign-off starts an input's setup path at the late clock arrival of
-its budget's reference register, which on this layout at SS lies 23.2 ps
-(``clk``) and 18.6 ps (``axi_clk``) after the mean insertion (timed flat with
-sign-off's reference registers), while the view's budgets are read against
-the mean. This is the mirror of the hold case that
+its budget's reference register, which on this layout at SS lies 23.6 ps
+(``clk``) and 18.6 ps (``axi_clk``) after the mean insertion, while the view's
+budgets are read against the mean. This is the mirror of the hold case that
 release 1.5 corrected. Release 1.5.1 raises every input setup arc by the
 distance from the mean to the late arrival, measured by ``flow/views.tcl`` on
 the layout: 23.55 ps (``clk``) and 18.59 ps (``axi_clk``) at SS. The output
@@ -390,9 +389,10 @@ sign-off run:
 
 Sign-off lists an input only where its path is an endpoint's worst, which
 holds for 5 to 9 of the 32 timed AXI4-Lite inputs, so that column can read
-low. Timed flat at SS with sign-off's reference registers, every AXI4-Lite
-input of these releases read 16.3 to 19.6 ps more slack in the view than in
-the layout, and every ``up_`` and ``dr_`` input within 0.2 ps of the table.
+low. A one-off probe that timed every input flat at SS from sign-off's
+reference registers (run 46, not one of the project's checks) read 16.3 to
+19.6 ps more slack in the view than in the layout at every AXI4-Lite input of
+these releases, and every ``up_`` and ``dr_`` input within 0.2 ps of the table.
 The 26 ps margin covers both.
 
 Hand-off views

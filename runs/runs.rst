@@ -469,3 +469,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,849
      - 23-power-recovery
+   * - 46
+     - release 1.5.1, views with input setup from the late reference arrival, then ``--release``
+     - SIGNOFF PASS, release
+     - +45.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,849
+     - 24-views-1.5.1

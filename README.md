@@ -56,6 +56,7 @@ final DEFs and gave `SIGNOFF PASS` for all six releases.
 | 1.3 | 1.1 on the compact outline with spare cells | `signoff/bev_splat_compact.toml` | 34 | 892eb72 | signed off |
 | 1.4 | bus errors and REVISION, metal-only ECO on 1.3 | `signoff/bev_splat_compact_eco.toml` | 36 | 1d77cc3 | signed off |
 | 1.5 | 1.4's function at lower power, laid out anew on 1.3's outline | `signoff/bev_splat_lowpower.toml` | 45 | 2d79973 | signed off |
+| 1.5.1 | 1.5 with SS views that count input setup as sign-off does; same final DEF | `signoff/bev_splat_lowpower.toml` | 46 | 19084a3 | signed off |
 
 How each release is built, its full table of targets and what it closed and
 left open are in *Releases of bev_splat* ([doc/releases.rst](doc/releases.rst)).
@@ -90,10 +91,12 @@ or a failing test. These points remain open:
   than sign-off (9.5 to 12.6 ps in release 1.2), so the integration notes ask
   for 15 ps of margin with them. Sign-off starts an input's hold path at the
   early clock arrival at the budget's reference register, and release 1.5's
-  views count from there (-0.3 to -4.3 ps against sign-off). The SS views read
-  about 17 to 21 ps more setup slack at the inputs than sign-off for the same
-  reason (measured once on release 1.4's views, outside the project's checks),
-  and no release corrects them yet.
+  views count from there (-0.3 to -4.3 ps against sign-off). The SS views of
+  releases 1.0 to 1.4 read 21 to 25 ps more setup slack at the `up_` and `dr_`
+  inputs than sign-off, for the mirror reason, so the integration notes ask for
+  26 ps of margin with them. Release 1.5.1's SS view counts input setup from
+  the late arrival and reads -0.3 to -0.5 ps against sign-off. The outputs of
+  every view read less slack than sign-off.
 * A mirrored copy (FN) reverses the south pin order and was never placed.
 * The SLVT share is not in the locked limits, so the project's own check
   covers it.
@@ -142,7 +145,8 @@ inputs changes.
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
 | `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 to 1.4 into `build/eco/views`, `build/grade/views`, `build/compact/views` and `build/compact_eco/views` |
 | `make handoff-update` | `make handoff`, then the LEF and Liberty copied into `views/` for a commit |
-| `make view-hold-compare` | hold at the ports from the FF view beside sign-off's FF figures |
+| `make view-hold-compare`, `make view-setup-compare` | hold at the ports from the FF view beside sign-off's FF figures, and setup from the SS view beside sign-off's SS figures |
+| `make release-view-compare`, `make kind-view-check` | both compares for the views of every release; both checks seen to fail on release 1.5's views with the writer's own arcs |
 | `make sim` | the testbench runs in the simulator |
 | `make eco-layout`, `make eco-checks`, `make eco-signoff` | release 1.1: the patched sources, synthesis, netlist patch and ECO layout, its own checks, and its sign-off |
 | `make eco-handoff-update` | the release 1.1 views, copied into `views/1.1` |
@@ -156,7 +160,7 @@ inputs changes.
 | `make compact-eco-layout`, `make compact-eco-checks`, `make compact-eco-signoff` | release 1.4: the patched sources and synthesis, the netlist patch, the metal-only layout with its GDS and picture, its own checks (floorplan with the used spares, overflow, SLVT, clocks, reset check, scan shift, equivalence, changed masks), and its sign-off |
 | `make compact-eco-sim`, `make compact-eco-prove` | release 1.4's testbench runs on the patched RTL, and the patched netlist proved against the patched RTL before routing |
 | `make compact-eco-handoff-update`, `make compact-eco-view-hold-compare` | the release 1.4 views and marked spare list, copied into `views/1.4`; hold at the ports from its FF view |
-| `make lowpower-final`, `make lowpower-checks`, `make lowpower-signoff` | release 1.5: the patched sources, synthesis and layout, its own checks (release 1.3's, the floorplan check on the final DEF, and the lockstep compare), and its sign-off with the FF view's hold against sign-off's |
+| `make lowpower-final`, `make lowpower-checks`, `make lowpower-signoff` | release 1.5: the patched sources, synthesis and layout, its own checks (release 1.3's, the floorplan check on the final DEF, and the lockstep compare), and its sign-off with the FF view's hold and the SS view's setup against sign-off's |
 | `make lowpower-sim`, `make lockstep`, `make lockstep-plant` | release 1.5's locked bench on its RTL; every run compared with release 1.4's RTL at every output in every cycle; the compare seen to fail on a late `up_ready` that the bench passes |
 | `make lowpower-handoff-update`, `make lowpower-timing-list`, `make power-groups` | the release 1.5 views and spare list, copied into `views/1.5`; its timing by path class; sign-off's power by register group of two runs |
 
