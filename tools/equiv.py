@@ -41,7 +41,7 @@ def libraries():
     for vt in ("LVT", "RVT", "SLVT"):
         for group in ("SEQ", "INVBUF", "SIMPLE", "AO", "OA"):
             found += sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*"))
-    found.append(f"{lib_dir}/fakeregfile_128x64.lib")
+    found.append(f"{lib_dir}/{os.environ.get('SYNTH_MACRO') or 'fakeregfile_128x64'}.lib")
     return found
 
 
