@@ -2,7 +2,7 @@
 # Included after flow/layout.mk, whose settings and placed database it takes up.
 ROUTE_THREADS := 8
 TOP_CELL      := bev_splat
-GDS_ALLOW_EMPTY := fakeregfile_128x64
+GDS_ALLOW_EMPTY ?= fakeregfile_128x64
 # An ECO reads sign-off's extraction of the final layout where a run has left one.
 ECO_SPEF_SS   ?= $(wildcard build/signoff/bev_splat/parasitics/SS.spef)
 ECO_SPEF_FF   ?= $(wildcard build/signoff/bev_splat/parasitics/FF.spef)
@@ -44,13 +44,13 @@ endef
 # Arguments: stage, script, database written, inputs besides the scripts, settings of this
 # stage alone.
 define backend_stage
-$(call content_stamp,$(1),$(4) flow/corners.tcl flow/$(2).tcl,$(5))
+$(call content_stamp,$(1),$(4) flow/corners.tcl $(call stage_script,$(2)),$(5))
 
 $(LAYOUT_DIR)/$(3).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
 	@echo "layout stage $(1), log in $(LAYOUT_DIR)/logs/$(1).log"
 	@$$(backend_environment) $(5) $(TIME) -f '$(1): %e s, %M KB' -o $(LAYOUT_DIR)/logs/$(1).time \
-	  $$(PNR) -log $(LAYOUT_DIR)/logs/$(1).log flow/$(2).tcl > /dev/null \
+	  $$(PNR) -log $(LAYOUT_DIR)/logs/$(1).log $(call stage_script,$(2)) > /dev/null \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 	@grep -h "^balance\|^SRAM\|^first global\|^ECO\|^tns\|^wns\|^worst slack" $(LAYOUT_DIR)/logs/$(1).log || true
 	@cat $(LAYOUT_DIR)/logs/$(1).time

@@ -4,18 +4,19 @@
 # that buffer as one sink, so the registers of neighbouring stages share their clock path
 # down to it, and the wire-only links between the stages keep most of their hold margin.
 set cluster_buffer_cell $::env(CLOCK_CLUSTER_BUFFER)
+set block [ord::get_db_block]
 set clusters {}
-for {set bank 0} {$bank < 8} {incr bank} {
+for {set bank 0} {[$block findInst "u_tile.g_bank\[$bank\].u_bank.u_x2_gate.u_cell"] ne "NULL"} {incr bank} {
   set gates {}
   foreach stage {x2 r0 r1 base r2 w1} {
     lappend gates "u_tile.g_bank\[$bank\].u_bank.u_${stage}_gate.u_cell"
   }
   dict set clusters bank$bank $gates
 }
+if {![dict size $clusters]} { error "clock clusters: no bank stage gates" }
 dict set clusters input {u_input.u_out_gate.u_cell u_input.u_skid_gate.u_cell
   u_multiply.u_m1_gate.u_cell u_multiply.u_m2_gate.u_cell}
 
-set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 dict for {name gates} $clusters {
   set insts {}

@@ -23,6 +23,11 @@ layout_environment := \
   MACRO_LEF=$(MACRO_LEF) \
   MACRO_LIB=$(MACRO_LIB)$(if $(layout_settings), $(layout_settings))
 
+# STAGE SCRIPTS
+# A stage runs flow/STAGE.tcl, or the script that STAGE_SCRIPT_<stage> names, so that a
+# derivative can run a stage of its own (STAGE_SCRIPT_macros=flow/bank16/macros.tcl).
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
+
 # STAGES
 # Each stage is redone when the hash of its inputs changes. The stamp is
 # rewritten only then, so its date tells make whether the stage is stale.
@@ -30,7 +35,7 @@ layout_environment := \
 define layout_stage
 $(LAYOUT_DIR)/stamps/$(1).sha256: $(3) FORCE
 	@mkdir -p $$(@D) $(LAYOUT_DIR)/logs
-	@sha256sum $(3) flow/setup.tcl flow/$(1).tcl > $$@.list
+	@sha256sum $(3) flow/setup.tcl $(call stage_script,$(1)) > $$@.list
 	@echo '$$(layout_environment)' >> $$@.list
 	@sha256sum < $$@.list > $$@.new
 	@rm $$@.list
@@ -40,7 +45,7 @@ $(LAYOUT_DIR)/$(2).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	$$(if $$(PNR),,$$(error PNR is not set: include tools/tools.mk))
 	@echo "layout stage $(1), log in $(LAYOUT_DIR)/logs/$(1).log"
 	@$(layout_environment) $(TIME) -f '$(1): %e s, %M KB' -o $(LAYOUT_DIR)/logs/$(1).time \
-	  $$(PNR) -log $(LAYOUT_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null \
+	  $$(PNR) -log $(LAYOUT_DIR)/logs/$(1).log $(call stage_script,$(1)) > /dev/null \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
 	@grep -h "^FLOORPLAN\|^SCAN\|^PINS\|^MACRO\|^CHECK\|^tns\|^wns" $(LAYOUT_DIR)/logs/$(1).log || true
 	@cat $(LAYOUT_DIR)/logs/$(1).time
@@ -88,7 +93,9 @@ $(LAYOUT_DIR)/8_detail_place_units.png: $(PLACED_DEF) $(LAYOUT_DIR)/8_detail_pla
 # Releases 1.0 and 1.1 start at 46% utilization. The 1.2 GHz grade sets UTILIZATION_CEILING,
 # the highest starting utilization at which its global route had no overflow, and the compact
 # outline sets a floor as well. SPARE_PITCH makes the check count and measure the spare cells.
+# A derivative with other macros or another macro floorplan names them in FLOORPLAN_CHECK_OPTIONS.
 FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/8_detail_place.def
+FLOORPLAN_CHECK_OPTIONS ?=
 
 floorplan-check: $(LAYOUT_DIR)/8_detail_place.odb
 	$(PYTHON) scripts/check_floorplan.py \
@@ -102,7 +109,8 @@ floorplan-check: $(LAYOUT_DIR)/8_detail_place.odb
 	  --lef $(MACRO_LEF) \
 	  --flow flow $(if $(UTILIZATION_CEILING),--utilization-ceiling $(UTILIZATION_CEILING)) \
 	  $(if $(UTILIZATION_FLOOR),--utilization-floor $(UTILIZATION_FLOOR)) \
-	  $(if $(SPARE_PITCH),--spare-groups $(SPARE_GROUPS) --spare-distance $(SPARE_DISTANCE))
+	  $(if $(SPARE_PITCH),--spare-groups $(SPARE_GROUPS) --spare-distance $(SPARE_DISTANCE)) \
+	  $(FLOORPLAN_CHECK_OPTIONS)
 
 # TARGETS
 layout-floorplan: $(LAYOUT_DIR)/5_power.odb

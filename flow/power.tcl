@@ -56,7 +56,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # each macro take its 4 mW up to the mesh where it is drawn. Without them the
 # VSS drop was 2.98% at bank 7, and denser M6 and M7 over the whole core
 # overflowed global routing.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 1.0
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] -halo 1.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -64,7 +64,7 @@ proc unit_map {} {
       u_checksum*            { set unit($inst) checksum }
       u_scatter*             { set unit($inst) scatter }
       u_tile.g_bank*         { set unit($inst) bank }
-      u_tile.u_drain*        { set unit($inst) drain }
+      u_tile.u_drain* - u_tile.g_slot* { set unit($inst) drain }
       u_csr* - u_pass_control* - u_core_reset* - u_axi_reset* { set unit($inst) control }
       default continue
     }

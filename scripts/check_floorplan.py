@@ -50,6 +50,7 @@ def read_lef(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+([^;]+);", body)
             pins = {}
+            shapes = {}
             for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
                 use = re.search(r"USE\s+(\w+)", pin.group(2))
@@ -57,11 +58,20 @@ def read_lef(paths):
                     direction.group(1) if direction else "INPUT",
                     use.group(1) if use else "SIGNAL",
                 )
+                layer = None
+                for statement in pin.group(2).split(";"):
+                    words = statement.split()
+                    if "LAYER" in words:
+                        layer = words[words.index("LAYER") + 1]
+                    elif "RECT" in words and layer:
+                        at = words.index("RECT") + 1
+                        shapes.setdefault(pin.group(1), []).append((layer, *map(float, words[at:at + 4])))
             masters[name] = {
                 "width": float(size.group(1)) if size else 0.0,
                 "height": float(size.group(2)) if size else 0.0,
                 "class": " ".join(kind.group(1).split()) if kind else "",
                 "pins": pins,
+                "shapes": shapes,
             }
     if not masters:
         raise CheckError("no cells found in the LEF files")
@@ -92,6 +102,12 @@ def read_def(path):
     if not rows:
         raise CheckError(f"{path}: no ROW statements")
     design["rows"] = rows
+
+    tracks = {}
+    for match in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        tracks.setdefault((layer, axis), []).append((int(start), int(count), int(step)))
+    design["tracks"] = tracks
 
     components = {}
     for item in section(text, "COMPONENTS"):
@@ -262,22 +278,29 @@ def check_pins(order_path, design, failures):
 
 
 # MACROS
-def check_macros(flow, design, masters, core, failures):
+def banks_by_name(design, macro_master, count, failures):
+    """The macros of one master by bank number, the one number in their names that runs over all banks."""
     macros = {name: component for name, component in design["components"].items()
-              if component["master"] == MACRO_MASTER}
-    if len(macros) != 8:
-        failures.append(f"{len(macros)} {MACRO_MASTER} macros, expected 8")
-        return
+              if component["master"] == macro_master}
+    if len(macros) != count:
+        failures.append(f"{len(macros)} {macro_master} macros, expected {count}")
+        return None, None
     numbers = {name: [int(value) for value in re.findall(r"\d+", name)] for name in macros}
     field = next((index for index in range(min(len(value) for value in numbers.values()))
-                  if sorted(value[index] for value in numbers.values()) == list(range(8))), None)
+                  if sorted(value[index] for value in numbers.values()) == list(range(count))), None)
     if field is None:
-        failures.append("no bank number 0 to 7 in the macro names")
+        failures.append(f"no bank number 0 to {count - 1} in the macro names")
+        return None, None
+    return macros, {numbers[name][field]: name for name in macros}
+
+
+def check_macros(flow, design, masters, core, failures, macro_master=MACRO_MASTER):
+    macros, bank = banks_by_name(design, macro_master, 8, failures)
+    if macros is None:
         return
-    bank = {numbers[name][field]: name for name in macros}
 
     left, bottom, right, top = core
-    master = masters[MACRO_MASTER]
+    master = masters[macro_master]
     channel = float(flow_setting(flow, "macros.tcl", r"^set channel ([\d.]+)"))
     for index in range(8):
         component = macros[bank[index]]
@@ -300,18 +323,110 @@ def check_macros(flow, design, masters, core, failures):
             failures.append(f"pair {pair} channel is {gap:.3f} um, the flow sets {channel} um")
 
 
-def check_halos(flow, design, masters, failures):
+def on_track(value, tracks):
+    """Whether a coordinate in DEF units lies on one of the track patterns of a layer and axis."""
+    return any(0 <= value - start <= (count - 1) * step and (value - start) % step == 0
+               for start, count, step in tracks)
+
+
+def check_macro_groups(flow, macro_script, design, masters, core, failures, macro_master):
+    """Sixteen macros in four groups along the north edge. Group j is two columns of two macros
+    around one pin channel: banks 2j and 2j+8 in the west column (FN), banks 2j+1 and 2j+9 in the
+    east one (N), banks 0 to 7 in the lower row. Every signal pin lies on an M4 track, and each
+    pin column's outer edge on an M5 track."""
+    macros, bank = banks_by_name(design, macro_master, 16, failures)
+    if macros is None:
+        return
+    left, bottom, right, top = core
+    master = masters[macro_master]
+    width, height = master["width"], master["height"]
+    channel = float(flow_setting(flow, macro_script, r"^set channel ([\d.]+)"))
+    group_pitch = float(flow_setting(flow, macro_script, r"^set group_pitch ([\d.]+)"))
+    scale = design["scale"]
+    m4_rows = design["tracks"].get(("M4", "Y"))
+    m5_columns = design["tracks"].get(("M5", "X"))
+    if not m4_rows or not m5_columns:
+        failures.append("the DEF has no M4 or M5 tracks for the macro pins")
+        return
+
+    off_track = []
+    for index in range(16):
+        component = macros[bank[index]]
+        x, y = component["x"], component["y"]
+        west = index % 8 % 2 == 0
+        if component["status"] not in ("FIXED", "FIRM"):
+            failures.append(f"bank {index} macro is {component['status']}, not fixed")
+        wanted = "FN" if west else "N"
+        if component["orient"] != wanted:
+            failures.append(f"bank {index} macro is {component['orient']}, expected {wanted}")
+        if x < left or x + width > right or y < bottom or y + height > top + 1e-6:
+            failures.append(f"bank {index} macro lies outside the core")
+        # Pins of the mirrored macro lie along its east edge, and the outer edge of a column is
+        # the macro's edge on the pin side.
+        sides = set()
+        for pin, shapes in master["shapes"].items():
+            if master["pins"][pin][1] != "SIGNAL":
+                continue
+            for layer, x0, y0, x1, y1 in shapes:
+                if layer != "M4":
+                    failures.append(f"{macro_master} pin {pin} is on {layer}, not M4")
+                    continue
+                if component["orient"] == "FN":
+                    x0, x1 = width - x1, width - x0
+                sides.add("east" if x0 > width / 2 else "west")
+                centre = round((y + (y0 + y1) / 2) * scale)
+                if not on_track(centre, m4_rows):
+                    off_track.append(f"bank {index} at y {centre / scale:.3f}")
+        if sides != {"east" if west else "west"}:
+            failures.append(f"bank {index} macro has pins on its {' and '.join(sorted(sides))} side, "
+                            "not only on the channel side")
+        edge = round((x + width if west else x) * scale)
+        if not on_track(edge, m5_columns):
+            failures.append(f"bank {index} pin column edge at x {edge / scale:.3f} is not on an M5 track")
+    if off_track:
+        failures.append(f"{len(off_track)} macro pins are off the M4 tracks, such as {off_track[:3]}")
+
+    stack_gap = float(flow_setting(flow, macro_script, r"^set stack_gap ([\d.]+)"))
+    lower = {macros[bank[index]]["y"] for index in range(8)}
+    upper = {macros[bank[index]]["y"] for index in range(8, 16)}
+    if len(lower) != 1 or len(upper) != 1:
+        failures.append("banks 0 to 7, or banks 8 to 15, do not stand in one row")
+    elif not height + stack_gap - 1e-6 <= min(upper) - max(lower) < height + stack_gap + 0.048:
+        failures.append(f"the upper row stands {min(upper) - max(lower):.3f} um above the lower one, "
+                        f"not the next step of the M4 pitch at least {height + stack_gap:.3f} um")
+
+    centres = []
+    for group in range(4):
+        west_banks = [macros[bank[2 * group]], macros[bank[2 * group + 8]]]
+        east_banks = [macros[bank[2 * group + 1]], macros[bank[2 * group + 9]]]
+        if len({macro["x"] for macro in west_banks}) != 1 or len({macro["x"] for macro in east_banks}) != 1:
+            failures.append(f"group {group}: the banks of a slot do not stand one above the other")
+            continue
+        gap = east_banks[0]["x"] - (west_banks[0]["x"] + width)
+        if abs(gap - channel) > 0.06:
+            failures.append(f"group {group} channel is {gap:.3f} um, the flow sets {channel} um")
+        centres.append((west_banks[0]["x"] + width + east_banks[0]["x"]) / 2)
+        if group > 0 and west_banks[0]["x"] <= macros[bank[2 * group - 1]]["x"] + width:
+            failures.append(f"group {group} does not stand east of group {group - 1}")
+    if len(centres) == 4:
+        for group in range(1, 4):
+            if abs(centres[group] - centres[group - 1] - group_pitch) > 0.06:
+                failures.append(f"channels of groups {group - 1} and {group} stand "
+                                f"{centres[group] - centres[group - 1]:.3f} um apart, the flow sets {group_pitch} um")
+
+
+def check_halos(flow, design, masters, failures, macro_master=MACRO_MASTER):
     halo_x = float(flow_setting(flow, "power.tcl", r"-halo_width_x\s+([\d.]+)"))
     halo_y = float(flow_setting(flow, "power.tcl", r"-halo_width_y\s+([\d.]+)"))
     keep_outs = []
     for name, component in design["components"].items():
-        if component["master"] == MACRO_MASTER:
-            x0, y0, x1, y1 = cell_box(component, masters[MACRO_MASTER])
+        if component["master"] == macro_master:
+            x0, y0, x1, y1 = cell_box(component, masters[macro_master])
             keep_outs.append((name, x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y))
     intruders = []
     for name, component in design["components"].items():
         master = masters[component["master"]]
-        if component["master"] == MACRO_MASTER:
+        if component["master"] == macro_master:
             continue
         if component["x"] is None:
             failures.append(f"cell {name} is not placed")
@@ -660,6 +775,10 @@ def main():
     parser.add_argument("--spare-distance", type=float,
                         help="largest distance in um from a standard-cell site to a spare group")
     parser.add_argument("--used-spares", help="spare cells that a metal-only ECO used, with --spare-groups")
+    parser.add_argument("--macro-master", default=MACRO_MASTER, help="cell of the SRAM macros")
+    parser.add_argument("--macro-groups", metavar="SCRIPT",
+                        help="macro stage script, under --flow, of a floorplan with sixteen macros in four "
+                             "groups, in place of one row of eight")
     arguments = parser.parse_args()
 
     failures = []
@@ -694,8 +813,12 @@ def main():
             failures.append(f"die ratio {ratio:.3f}, expected 2:1 with the long edge south")
 
         pin_count = check_pins(arguments.pin_order, placed, failures)
-        check_macros(arguments.flow, placed, masters, core, failures)
-        check_halos(arguments.flow, placed, masters, failures)
+        if arguments.macro_groups:
+            check_macro_groups(arguments.flow, arguments.macro_groups, placed, masters, core, failures,
+                               arguments.macro_master)
+        else:
+            check_macros(arguments.flow, placed, masters, core, failures, arguments.macro_master)
+        check_halos(arguments.flow, placed, masters, failures, arguments.macro_master)
         lengths = check_scan(placed, masters, failures, used or ())
         check_layers(arguments.flow, placed, failures)
         spares = None

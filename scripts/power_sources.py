@@ -47,7 +47,7 @@ def read_def(path):
             raise SourceError(f"{path}: no M9 straps on {rail}")
 
     macros = []
-    block_masters = {"fakeregfile_128x64": (8.36, 33.6)}
+    block_masters = {"fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0)}
     for entry in components.group(1).split(";"):
         match = re.match(r"\s*-\s+\S+\s+(\S+).*?\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
         if match and match.group(1) in block_masters:

@@ -20,7 +20,7 @@ CLASSES = [
     ("register to port", lambda s, e, lc, cc: "/" not in e),
     ("drain half-row sums", lambda s, e, lc, cc: ".u_drain.half_sums[" in e),
     ("drain clipped-byte count", lambda s, e, lc, cc: re.search(r"\.u_drain\.(half_counts|drain_count)\[", e) is not None),
-    ("bank drain shift and clip", lambda s, e, lc, cc: re.search(r"\.u_bank\.(drain_bytes|drain_flags|drain_count)\[", e) is not None),
+    ("bank drain shift and clip", lambda s, e, lc, cc: re.search(r"\.u_(bank|slot)\.(drain_bytes|drain_flags|drain_count)\[", e) is not None),
     ("bank forward and add", lambda s, e, lc, cc: re.search(r"\.u_bank\.r[0-9]_", e) is not None),
     ("checksum first adder stage", lambda s, e, lc, cc: "u_checksum.c1_" in e),
     ("checksum camera sums", lambda s, e, lc, cc: re.search(r"u_checksum\.g_camera\[", e) is not None),
@@ -31,6 +31,19 @@ CLASSES = [
     ("scan link", lambda s, e, lc, cc: e.endswith("/SI")),
 ]
 
+# With --pipeline, the queue, bank and drain slot registers are split by stage ahead of the
+# drain's half sums.
+QUEUE = r"u_scatter\.g_arbiter\[\d+\]\.u_queue\."
+PIPELINE_CLASSES = [
+    ("lane into bank queue", lambda s, e, lc, cc: re.search(QUEUE + r"g_entry\[\d+\]\.stored_q", e) is not None),
+    ("queue into X1", lambda s, e, lc, cc: re.search(QUEUE + r"(x1_row|x1_products)\[", e) is not None),
+    ("X1 into X2", lambda s, e, lc, cc: re.search(QUEUE + r"(x1_row|x1_products)\[", s) is not None
+     and re.search(r"\.u_bank\.(x2_row|x2_products)\[", e) is not None),
+    ("accumulate loop", lambda s, e, lc, cc: re.search(r"\.u_bank\.r2_result\[", e) is not None),
+    ("drain word into slot sums and scaling",
+     lambda s, e, lc, cc: re.search(r"\.u_slot\.(drain_sums|drain_bytes|drain_flags|drain_count)\[", e) is not None),
+]
+
 # Endpoints of no class above go by their unit; one in no unit has no class.
 UNITS = [
     (r"^u_input\.", "input"),
@@ -38,8 +51,10 @@ UNITS = [
     (r"^u_checksum\.", "checksum"),
     (r"^u_scatter\.", "scatter"),
     (r"^u_tile\.g_bank\[\d+\]", "bank"),
-    (r"^u_tile\.u_drain\.", "drain"),
+    (r"^u_tile\.u_drain\.|^u_tile\.g_slot\[\d+\]", "drain"),
     (r"^u_csr\.|^u_pass_control\.|^u_core_reset\.|^u_axi_reset\.", "control"),
+    (r"^u_tile\.", "tile"),
+    (r"^scan_lockup_", "scan"),
 ]
 
 
@@ -48,8 +63,8 @@ def short(pin):
     return re.sub(r"\$_[A-Z0-9_]+_", "", pin)
 
 
-def classify(start, end, launch, capture):
-    for name, test in CLASSES:
+def classify(start, end, launch, capture, classes=CLASSES):
+    for name, test in classes:
         if test(start, end, launch, capture):
             return name
     for pattern, unit in UNITS:
@@ -63,6 +78,8 @@ def main():
     parser.add_argument("table", help="output of scripts/timing_list.tcl")
     parser.add_argument("--title", default="negative setup endpoints")
     parser.add_argument("--limit", type=int, default=1000, help="endpoints printed for each class")
+    parser.add_argument("--pipeline", action="store_true",
+                        help="split the queue, bank and drain slot registers by pipeline stage")
     args = parser.parse_args()
 
     header = []
@@ -85,9 +102,13 @@ def main():
         print("FAIL the timing list names no clock")
         return 2
 
+    classes = CLASSES
+    if args.pipeline:
+        at = next(index for index, (name, test) in enumerate(CLASSES) if name == "drain half-row sums")
+        classes = CLASSES[:at] + PIPELINE_CLASSES + CLASSES[at:]
     groups = defaultdict(list)
     for slack, launch, capture, start, end in rows:
-        name = classify(start, end, launch, capture)
+        name = classify(start, end, launch, capture, classes)
         if name is None:
             print(f"FAIL no class for {start} -> {end} ({launch} to {capture})")
             return 1

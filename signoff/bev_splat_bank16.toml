@@ -1,10 +1,11 @@
-include = ["signoff/bev_splat_bank16.limits.toml"]
+include = ["signoff/bev_splat_bank16.limits.toml", "signoff/bev_splat_bank16.power.toml"]
 design = "bank16/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 # RELEASE 1.6
 # Sixteen banks of 64-word register files behind release 1.5's ports, registers and results.
-# The drop check also runs on the placed layout (-D layout=8_detail_place).
+# -D layout=8_detail_place points a run at the placed layout. Its power check stops there at the
+# extraction, with the workload's activity written for the project's drop estimate.
 [vars]
 layout = "final"
 

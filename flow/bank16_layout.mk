@@ -1,0 +1,138 @@
+# RELEASE 1.6: LAYOUT OF THE SIXTEEN-BANK DERIVATIVE
+# Included after flow/bank16.mk. The netlist of bank16-synth runs through release 1.5's stages
+# and settings, with a floorplan and macro stage of its own for the sixteen 64-word macros, in
+# a sub-make whose folders and stamps are the derivative's own.
+BANK16_LAYOUT    := $(BANK16_DIR)/layout
+BANK16_CONFIG    := signoff/bev_splat_bank16.toml
+BANK16_EXTRACT   := build/signoff/extract_bank16
+BANK16_POWER     := signoff/bev_splat_bank16.power.toml
+BANK16_MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+BANK16_MACRO_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# OUTLINE AND MACROS
+# The outline is sized for the specification's 46% starting utilization until the derivative's
+# RTL is frozen, and then from the rows and sites in its own outline file. The floorplan check
+# holds the start to 45 to 47%.
+BANK16_OUTLINE   := bank16/outline.tcl
+BANK16_STAGES    := STAGE_SCRIPT_floorplan=flow/bank16/floorplan.tcl STAGE_SCRIPT_macros=flow/bank16/macros.tcl
+BANK16_FLOORPLAN_CHECK := --macro-master fakeregfile_64x64 --macro-groups bank16/macros.tcl
+
+# SPARE CELLS
+# Release 1.3's rules: a grid of at most 17 um, so every point of the standard-cell area lies
+# within 12 um of a group. On the 267.7 x 132.8 um core that is 16 by 5 groups below the macro
+# band, 3 by 4 in each strip at the sides, and 4 in each of the 4 channels and 3 gaps.
+BANK16_SPARE_GROUPS := 132
+
+# CROSSBAR RELIEF
+# The box lies where the global route without it filled 90% of the capacity or more: x 66 to
+# 153 um and y 38 to 55 um. A box over the wider 80% contour (x 64 to 174 um, y 33 to 57 um)
+# pushed the crossbar cells north against the queue entries under the macro band, and the
+# route overflowed along the box's north edge.
+BANK16_CROSSBAR_BOX := 0.24,0.28,0.57,0.41
+
+BANK16_MAKE = $(BANK16_SYNTH_MAKE) LAYOUT_DIR=$(BANK16_LAYOUT) $(BANK16_STAGES) \
+  MACRO_LEF=$(BANK16_MACRO_LEF) MACRO_LIB=$(BANK16_MACRO_LIB) GDS_ALLOW_EMPTY=fakeregfile_64x64 \
+  OUTLINE_FILE=$(BANK16_OUTLINE) FLOORPLAN_CHECK_OPTIONS='$(BANK16_FLOORPLAN_CHECK)' \
+  SPARE_PITCH=$(COMPACT_SPARE_PITCH) SPARE_GROUPS=$(BANK16_SPARE_GROUPS) SPARE_DISTANCE=$(COMPACT_SPARE_DISTANCE) \
+  CLOCK_CLUSTER_BUFFER=$(LOWPOWER_CLUSTER_BUFFER) CROSSBAR_BOX=$(BANK16_CROSSBAR_BOX) \
+  CTS_ARGS='$(LOWPOWER_CTS_ARGS)' ROUTE_THREADS=4 \
+  SIGNOFF_CONFIG=$(BANK16_CONFIG) EXTRACT_DIR=$(BANK16_EXTRACT) HANDOFF_DIR=$(BANK16_DIR)/views \
+  SCAN_DIR=$(BANK16_DIR)/scan SCAN_MACRO_MODEL=models/fakeregfile_64x64.sv \
+  EQUIV_WORK=$(BANK16_DIR)/equiv EQUIV_NETLIST=$(BANK16_LAYOUT)/final.v \
+  VIEW_HOLD_SIGNOFF=build/signoff/bev_splat_bank16/timing/func/FF
+
+.PHONY: bank16-floorplan bank16-place bank16-groute bank16-final bank16-floorplan-check bank16-checks \
+  bank16-extract bank16-power-sources bank16-early bank16-drop-placed bank16-timing-list-placed \
+  bank16-pictures
+
+# STAGES
+bank16-floorplan: bank16-synth
+	$(BANK16_MAKE) layout-floorplan
+
+bank16-place: bank16-synth
+	$(BANK16_MAKE) place
+
+bank16-groute: bank16-place
+	$(BANK16_MAKE) groute
+
+bank16-final: bank16-synth
+	$(BANK16_MAKE) final
+
+# PROJECT CHECKS ON THE DERIVATIVE'S LAYOUT
+# Release 1.5's checks on the derivative's files: floorplan, pins, macro groups, spare cells
+# and scan, overflow and pin order, SLVT share, clocks, hold buffers and gate branches, the
+# four-state reset check, scan shift through every chain, equivalence of the routed netlist
+# with the RTL, and the floorplan check again on the final DEF.
+BANK16_OWN_CHECKS = floorplan-check backend-checks scan-shift equiv
+
+bank16-floorplan-check:
+	$(BANK16_MAKE) floorplan-check
+
+bank16-checks: bank16-final
+	@status=0; \
+	for check in $(BANK16_OWN_CHECKS); do $(BANK16_MAKE) $$check || { echo "own check $$check: FAILED"; status=1; }; done; \
+	$(MAKE) bank16-xcheck || { echo "own check xcheck: FAILED"; status=1; }; \
+	$(BANK16_MAKE) floorplan-check FLOORPLAN_CHECK_DEF=$(BANK16_LAYOUT)/final.def \
+	  || { echo "own check floorplan-check on the final DEF: FAILED"; status=1; }; \
+	exit $$status
+
+# SUPPLY BUMPS
+# The bumps follow the die and the M9 straps, which the power stage fixes, so the feed points
+# are taken from the placed layout and serve the drop check before routing as well.
+bank16-power-sources: bank16-place
+	$(PYTHON) scripts/power_sources.py $(BANK16_LAYOUT)/8_detail_place.def > $(BANK16_POWER).new
+	mv $(BANK16_POWER).new $(BANK16_POWER)
+
+# EXTRACTION
+bank16-extract: bank16-final bank16-views
+	$(BANK16_MAKE) extract
+
+# EARLY SIGN-OFF
+bank16-early: bank16-place bank16-views
+	signoff run $(BANK16_CONFIG) --early $(BANK16_LAYOUT)/8_detail_place.def --out build/signoff/early_bank16
+
+# DROP AT PLACEMENT
+# Sign-off's drop check needs routed wires, so the placed layout's drop is estimated with
+# scripts/drop_estimate.tcl at the derivative's bumps. Sign-off's power check on the placed DEF
+# simulates the workload and writes each pin's activity before it stops at the extraction, which
+# finds no routed net, and the estimate takes that activity. Its power has no clock tree, and
+# each clock gate carries the switching of its whole untreed net.
+BANK16_PLACED_ACTIVITY := build/signoff/power_bank16_placed/activity/activity.tcl
+
+bank16-drop-placed: bank16-place bank16-views
+	-signoff run $(BANK16_CONFIG) -D layout=8_detail_place --only power --out build/signoff/power_bank16_placed
+	@test -s $(BANK16_PLACED_ACTIVITY) || { echo "bank16: no workload activity of the placed netlist"; exit 1; }
+	@mkdir -p $(BANK16_LAYOUT)/drop
+	@DESIGN=$(abspath $(BANK16_LAYOUT)/8_detail_place.odb) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LIB=$(abspath $(BANK16_MACRO_VIEW)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	  ACTIVITY=$(abspath $(BANK16_PLACED_ACTIVITY)) SOURCES=$(abspath $(BANK16_POWER)) MACRO_MW=4 \
+	  REPORT=$(abspath $(BANK16_LAYOUT)/drop/placed.txt) \
+	  $(PNR) -log $(BANK16_LAYOUT)/drop/placed.log scripts/drop_estimate.tcl > /dev/null \
+	  || { tail -n 20 $(BANK16_LAYOUT)/drop/placed.log; exit 1; }
+	@cat $(BANK16_LAYOUT)/drop/placed.txt
+
+# TIMING BY PATH CLASS AT PLACEMENT
+# Every setup endpoint below 100 ps at SS with ideal clocks and estimated wires, by class, with
+# the queue, bank and drain slot registers split by stage.
+BANK16_TIMING_DIR := $(BANK16_LAYOUT)/timing
+
+bank16-timing-list-placed: bank16-place bank16-views
+	@mkdir -p $(BANK16_TIMING_DIR)
+	@DESIGN=$(abspath $(BANK16_LAYOUT)/8_detail_place.odb) SPEF=placement SLACK_MAX=100 \
+	  REPORT=$(abspath $(BANK16_TIMING_DIR)/placed.tsv) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LIB=$(abspath $(BANK16_MACRO_VIEW)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	  $(PNR) -log $(BANK16_TIMING_DIR)/placed.log scripts/timing_list.tcl > /dev/null \
+	  || { tail -n 20 $(BANK16_TIMING_DIR)/placed.log; exit 1; }
+	$(PYTHON) scripts/timing_classes.py $(BANK16_TIMING_DIR)/placed.tsv --pipeline --limit 10 \
+	  --title "Release 1.6 placed at SS, ideal clocks. Generated by make $@ (scripts/timing_list.tcl, scripts/timing_classes.py)." \
+	  > $(BANK16_TIMING_DIR)/placed.txt
+	@sed -n '1,/^$$/p;/^class/,/^$$/p' $(BANK16_TIMING_DIR)/placed.txt
+
+# PICTURES
+# The unit map of the placement, the congestion map of the global route and the routed layout,
+# 1100 pixels wide in 64 colours for the run record's images.
+bank16-pictures: bank16-final
+	convert $(BANK16_LAYOUT)/8_detail_place_units.png -resize 1100x -strip -colors 64 PNG8:runs/images/bank16-1.6-units.png
+	convert $(BANK16_LAYOUT)/10_groute_congestion.png -resize 1100x -strip -colors 64 PNG8:runs/images/bank16-1.6-congestion.png
+	convert $(BANK16_LAYOUT)/final.png -resize 1100x -strip -colors 64 PNG8:runs/images/bank16-1.6.png
+	@ls -l runs/images/bank16-1.6*.png
