@@ -30,18 +30,28 @@ BANK16_SPARE_GROUPS := 132
 # route overflowed along the box's north edge.
 BANK16_CROSSBAR_BOX := 0.24,0.28,0.57,0.41
 
+# FROZEN OUTLINE
+# Written at the derivative's RTL freeze from the floorplan log, as release 1.3's was.
+bank16-outline-freeze: bank16-floorplan
+	$(call freeze_outline,$(BANK16_LAYOUT)/logs/floorplan.log,$(BANK16_OUTLINE),Outline of release 1.6 at its RTL freeze$(comma) written by make bank16-outline-freeze from the floorplan log.)
+
+# PORT BUFFERS
+# The setup repair after the clock tree took out the buffer behind axi_araddr[4] in both of the
+# first two passes, and sign-off's electrical check wants one at every input, so the derivative
+# holds the input nets from the clock tree stage on.
+
 BANK16_MAKE = $(BANK16_SYNTH_MAKE) LAYOUT_DIR=$(BANK16_LAYOUT) $(BANK16_STAGES) \
   MACRO_LEF=$(BANK16_MACRO_LEF) MACRO_LIB=$(BANK16_MACRO_LIB) GDS_ALLOW_EMPTY=fakeregfile_64x64 \
   OUTLINE_FILE=$(BANK16_OUTLINE) FLOORPLAN_CHECK_OPTIONS='$(BANK16_FLOORPLAN_CHECK)' \
   SPARE_PITCH=$(COMPACT_SPARE_PITCH) SPARE_GROUPS=$(BANK16_SPARE_GROUPS) SPARE_DISTANCE=$(COMPACT_SPARE_DISTANCE) \
   CLOCK_CLUSTER_BUFFER=$(LOWPOWER_CLUSTER_BUFFER) CROSSBAR_BOX=$(BANK16_CROSSBAR_BOX) \
-  CTS_ARGS='$(LOWPOWER_CTS_ARGS)' ROUTE_THREADS=4 \
+  CTS_ARGS='$(LOWPOWER_CTS_ARGS)' ROUTE_THREADS=4 KEEP_PORT_BUFFERS=1 \
   SIGNOFF_CONFIG=$(BANK16_CONFIG) EXTRACT_DIR=$(BANK16_EXTRACT) HANDOFF_DIR=$(BANK16_DIR)/views \
   SCAN_DIR=$(BANK16_DIR)/scan SCAN_MACRO_MODEL=models/fakeregfile_64x64.sv \
   EQUIV_WORK=$(BANK16_DIR)/equiv EQUIV_NETLIST=$(BANK16_LAYOUT)/final.v \
   VIEW_HOLD_SIGNOFF=build/signoff/bev_splat_bank16/timing/func/FF
 
-.PHONY: bank16-floorplan bank16-place bank16-groute bank16-final bank16-floorplan-check bank16-checks \
+.PHONY: bank16-outline-freeze bank16-floorplan bank16-place bank16-groute bank16-final bank16-floorplan-check bank16-checks \
   bank16-extract bank16-power-sources bank16-early bank16-drop-placed bank16-timing-list-placed \
   bank16-pictures
 
@@ -136,3 +146,27 @@ bank16-pictures: bank16-final
 	convert $(BANK16_LAYOUT)/10_groute_congestion.png -resize 1100x -strip -colors 64 PNG8:runs/images/bank16-1.6-congestion.png
 	convert $(BANK16_LAYOUT)/final.png -resize 1100x -strip -colors 64 PNG8:runs/images/bank16-1.6.png
 	@ls -l runs/images/bank16-1.6*.png
+
+# SIGN-OFF OF RELEASE 1.6
+# The layout to GDS, the project's own checks and the whole sign-off run. The hand-off views follow
+# at the release.
+.PHONY: bank16-signoff bank16-ci
+
+bank16-signoff: views bank16-views
+	@status=0; \
+	$(MAKE) bank16-final || status=1; \
+	$(MAKE) bank16-checks || status=1; \
+	signoff run $(BANK16_CONFIG) || status=1; \
+	exit $$status
+
+# CI: the locked bench on release 1.6's sources, the cycle model on the bench's beats, the
+# transaction compare with release 1.5 and its planted fault, the extra bench, the flow through
+# placement with the floorplan, spare-cell and scan check, and the early sign-off run.
+bank16-ci: views bank16-views
+	$(MAKE) bank16-src
+	signoff run $(BANK16_CONFIG) --only lock,design,bench --out build/signoff/ci_bank16
+	$(MAKE) bank16-verify-ci
+	$(MAKE) bank16-txn-plant
+	$(MAKE) bank16-place
+	$(MAKE) bank16-floorplan-check
+	$(MAKE) bank16-early

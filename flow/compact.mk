@@ -81,12 +81,17 @@ compact-final: compact-synth
 
 # FROZEN OUTLINE
 # Writes the rows and sites of the current floorplan into the derivative's outline file.
+# $(call freeze_outline,FLOORPLAN LOG,OUTLINE FILE,TITLE LINE)
+comma := ,
+define freeze_outline
+	@sed -n 's/^FLOORPLAN core .*(\([0-9]*\) rows, \([0-9]*\) sites).*/\1 \2/p' $(1) \
+	  | { read rows sites && test -n "$$sites" && printf '%s\n' "# $(3)" \
+	  "set frozen_rows $$rows" "set frozen_sites $$sites" > $(2); }
+	cat $(2)
+endef
+
 compact-outline-freeze: compact-floorplan
-	@sed -n 's/^FLOORPLAN core .*(\([0-9]*\) rows, \([0-9]*\) sites).*/\1 \2/p' $(COMPACT_DIR)/layout/logs/floorplan.log \
-	  | { read rows sites && test -n "$$sites" && printf '%s\n' \
-	  "# Compact outline of release 1.3, written by make compact-outline-freeze from the floorplan log." \
-	  "set frozen_rows $$rows" "set frozen_sites $$sites" > $(COMPACT_OUTLINE); }
-	cat $(COMPACT_OUTLINE)
+	$(call freeze_outline,$(COMPACT_DIR)/layout/logs/floorplan.log,$(COMPACT_OUTLINE),Compact outline of release 1.3$(comma) written by make compact-outline-freeze from the floorplan log.)
 
 # SUPPLY BUMPS
 # The derivative's own feed points, from its routed layout, by the generator of release 1.0's.
