@@ -38,7 +38,8 @@ compact_settings = $(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPL
   $(if $(END_BANK_STRAPS),END_BANK_STRAPS=$(END_BANK_STRAPS))
 lowpower_settings = $(if $(CLOCK_CLUSTER_BUFFER),CLOCK_CLUSTER_BUFFER=$(CLOCK_CLUSTER_BUFFER)) \
   $(if $(CROSSBAR_BOX),CROSSBAR_BOX=$(CROSSBAR_BOX)) $(if $(RECOVERY_MARGINS),RECOVERY_MARGINS=$(RECOVERY_MARGINS))
-layout_settings = $(strip $(grade_settings) $(compact_settings) $(lowpower_settings))
+bank16_settings = $(if $(KEEP_PORT_BUFFERS),KEEP_PORT_BUFFERS=$(KEEP_PORT_BUFFERS))
+layout_settings = $(strip $(grade_settings) $(compact_settings) $(lowpower_settings) $(bank16_settings))
 
 define stage_inputs
 $(STAMP_DIR)/$(1).sha: $(2) FORCE
@@ -248,8 +249,8 @@ view-setup-compare:
 # sign-off command does not measure, the hand-off views, then the command
 # itself, for release 1.0, then for the ECO of release 1.1, the 1.2 GHz grade of release
 # 1.2, the compact outline of release 1.3, its metal-only ECO of release 1.4, and the
-# lower-power release 1.5. Every step runs even when an earlier one fails, and the target
-# fails if any did.
+# lower-power release 1.5, and the sixteen-bank release 1.6 without its views. Every step runs
+# even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift
 
 signoff: views
@@ -263,6 +264,7 @@ signoff: views
 	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) compact-eco-signoff || status=1; \
 	$(MAKE) lowpower-signoff || status=1; \
+	$(MAKE) bank16-signoff || status=1; \
 	exit $$status
 
 # LANDING TEST
@@ -271,12 +273,13 @@ signoff: views
 # netlist, the early sign-off run on the placed design, the reset check, the
 # patched bench of release 1.1 under its own configuration and under the 1.2 GHz grade's
 # and the compact outline's, the compact outline's flow through placement, release 1.4's
-# patched bench under its own configuration, and release 1.5's bench, lockstep compare with
-# release 1.4 and flow through placement.
+# patched bench under its own configuration, release 1.5's bench, lockstep compare with
+# release 1.4 and flow through placement, and release 1.6's bench, model check, transaction
+# compare with release 1.5, extra bench and flow through placement.
 PYTEST ?= python3 -m pytest
 
 CI_STEPS = ci-signoff ci-model place equiv signoff-early xcheck ci-scan eco-ci grade-ci compact-ci compact-eco-ci \
-  lowpower-ci
+  lowpower-ci bank16-ci
 
 ci: views
 	@passed=0; failed=0; \

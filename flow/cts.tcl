@@ -177,6 +177,15 @@ estimate_parasitics -placement
 # The flow SDC frees scan_en, so it gets its buffer tree here and shift paths get hold repair.
 repair_design
 
+# Sign-off wants a buffer between every input port and its logic, and the setup repair can take
+# that buffer out to shorten a path. Where KEEP_PORT_BUFFERS is set, the nets of the data inputs
+# are held from here on, so each keeps the buffer that it drives.
+if {[info exists ::env(KEEP_PORT_BUFFERS)] && $::env(KEEP_PORT_BUFFERS) ne ""} {
+  foreach port [all_inputs -no_clocks] {
+    [[$block findBTerm [get_name $port]] getNet] setDoNotTouch 1
+  }
+}
+
 # Hold is repaired at both corners with a small margin over the SDC's own, because the macro
 # inputs need 50 ps of hold and the fast corner loses a few ps to extraction later. A wider
 # margin pads most of the 13,000 scan links, which meet hold by a few ps.
