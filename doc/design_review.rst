@@ -549,3 +549,98 @@ faults were shown, and seven smaller items were taken into the plan.
      - minor
      - The plan says so.
      - the plan, section *Power recovery*
+
+Review of the sixteen-bank derivative
+-------------------------------------
+
+The plan of release 1.6 was reviewed against the requirements, the original
+plan, the interface, the cycle model, the testbench and the LEF views of both
+register files. The index split, the drain order, the 128-cycle clear, the
+checksum, the throughput with seeds 1 to 5, the floorplan, the bump array, the
+macro pin grid and the transaction compare were worked through. Four serious
+faults were shown, and five smaller items were taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first floorplan put two pairs of macros on the west edge and four
+       in the north row, so slots 0 to 3 sat up to 88 um from any adder that
+       could take all four. Release 1.0's eight-operand sum with operands up
+       to 83 um away read -83.1 ps at placement, so each half would read about
+       -35 to -55 ps.
+     - serious
+     - Four groups of four macros along the north edge, group j holding slots
+       2j and 2j+1 with banks s and s+8 stacked, the groups 52 um apart so
+       that a half's operands lie within about 30 um of its adder.
+     - half sums +11.6 ps placed and +41.3 ps at sign-off (runs 48 and 47),
+       ``make bank16-timing-list-placed``
+   * - D2
+     - Side stacks of macros stood outside the bump columns, the outer ones
+       33 um from VDD and 58 um from VSS, where the compact outline's worst
+       macros at 41 um dropped 3.24%.
+     - serious
+     - The north groups stand under the bump rows. The drop of the placed
+       floorplan is estimated before the outline is frozen, and straps are
+       added over the groups only if it calls for them.
+     - ``make bank16-drop-placed`` (groups 2.05 to 2.24%), sign-off ``ir``
+       per rail
+   * - D3
+     - The 64-word macro's M4 pins sit 0.108 + 0.096 i um above its origin, so
+       a macro flush with a core top that the row rule of release 1.0 sets
+       puts its 1,664 signal pins off their tracks.
+     - serious
+     - No flush placement. The macro stage snaps every origin to the M4 grid,
+       and the floorplan check holds every macro pin on its track.
+     - the floorplan check on the placed and final DEF, seen to fail on a
+       macro moved 16 nm, sign-off ``routing`` and ``drc``
+   * - D4
+     - The locked bench places core resets by cycle count, and release 1.6
+       takes more beats before them than release 1.5, so a transaction
+       compare of those runs fails on correct RTL.
+     - serious
+     - The compare covers the runs whose resets are not placed by cycle
+       count, and the others up to their first such reset. In ``reset_both``
+       the bench's own reference check is the evidence.
+     - ``make bank16-txn`` in CI, ``make bank16-txn-plant`` (the bench passes
+       the planted change, the compare fails)
+   * - D5
+     - Two different macros named ``bev_splat`` could meet in one library.
+     - minor
+     - The hand-off views of release 1.6 name the hard macro
+       ``bev_splat_bank16``, while the RTL top stays ``bev_splat`` for the
+       locked bench.
+     - the views of release 1.6, written at its release (not yet)
+   * - D6
+     - One grant per bank gives 0.468, a loss of 41%, not more than half.
+     - minor
+     - The plan's sentence is corrected.
+     - the plan, section *Sixteen banks*
+   * - D7
+     - The locked bench aims its bank tests with index bits [2:0], so its
+       pressure falls on banks b and b+8 together and some states of sixteen
+       banks are not aimed at.
+     - minor
+     - An extra bench of the project's own for them. A queue never refuses
+       both grants, because it holds at most three of its four entries, so the
+       bench covers the second grant refused in every queue.
+     - ``make bank16-extra`` in CI
+   * - D8
+     - Distances were given as straight lines, not routed distances.
+     - minor
+     - The plan gives routed distances. The word of an upper-row bank travels
+       about 150 um to its slot, which the placer puts beside the drain FIFO.
+     - the class list at placement and sign-off's slack
+   * - D9
+     - The cycle model and the bench use different beats, and seeds 1 to 5
+       spread from 0.787 to 0.796, so the model's figure need not equal the
+       bench's.
+     - minor
+     - The model runs on the bench's own workload beats.
+     - ``make bank16-model``, 0.7893 against the bench's 0.7890
