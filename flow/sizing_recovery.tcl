@@ -74,6 +74,17 @@ puts [format "sizing recovery: %d cells resized, %d removed, %d hold buffers add
   $resized $removed $added $changed $markers]
 puts [format "sizing recovery: setup %+.1f to %+.1f ps (margin %s), hold %+.1f to %+.1f ps (margin %s)" \
   $setup_before $setup_after $recovery_setup $hold_before $hold_after $recovery_hold]
-if {$setup_after < min($setup_before, $recovery_setup) || $hold_after < min($hold_before, $recovery_hold)} {
+
+# The repair takes its whole round back when the round ends below its aim, and then no cell
+# changes. A layout whose worst setup path starts below the aim can never keep a round.
+if {$resized + $removed + $added == 0} {
+  set aim [expr {$recovery_setup + 10}]
+  if {$setup_before < $aim} {
+    puts [format "sizing recovery: no cell changed, because the worst setup slack of %+.1f ps lies below the aim of %d ps, so the repair takes back every round" \
+      $setup_before $aim]
+  } else {
+    puts [format "sizing recovery: no cell changed, because the repair took back its round, which ended below the aim of %d ps" $aim]
+  }
+} elseif {$setup_after < min($setup_before, $recovery_setup) || $hold_after < min($hold_before, $recovery_hold)} {
   error "sizing recovery left a path below its margin"
 }
