@@ -815,6 +815,43 @@ Open:
 * Releases 1.0 to 1.4 keep their views. Input setup is read from their SS
   views with 26 ps of margin and input hold from their FF views with 15 ps.
 
+Release 1.6, in development
+---------------------------
+
+Release 1.6 holds the tile in sixteen banks, each on one
+``fakeregfile_64x64``, behind every port, register and result of release 1.5,
+and takes more beats per cycle (*Hornachos-BEV splat unit*, section Sixteen
+banks). Its RTL is ``bank16/rtl.patch`` on release 1.5's sources, and its
+configuration is ``signoff/bev_splat_bank16.toml``. The RTL (commit 455e4cf)
+and the outline (``bank16/outline.tcl``) are frozen. Its first full pass,
+run 49 on commit 5659869, gives ``SIGNOFF PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run 49
+   * - setup at SS, 941.18 ps
+     - +31.9 ps
+   * - hold at SS and FF
+     - +7.5 ps
+   * - static drop, VDD and VSS (estimate)
+     - 2.57%, 2.59%
+   * - workload throughput, at least 0.75
+     - 0.789
+   * - die, 2:1
+     - 269.838 x 135.000 um = 36,428 um2
+   * - starting utilization, 46%
+     - 45.94%
+   * - power on the workload (estimate)
+     - 100.7 mW, 66.2 mW of it in the sixteen SRAMs
+   * - coverage, mutants with the locked bench alone
+     - 100%, 99.4%; 96.7%, 90%
+
+The release follows once the die area has joined the locked limits. It will
+add the hand-off views, which name the hard macro ``bev_splat_bank16``,
+planted faults and a ``--release`` run.
+
 Planted faults
 --------------
 

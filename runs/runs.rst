@@ -479,3 +479,43 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,849
      - 24-views-1.5.1
+   * - 47
+     - release 1.6, first full pass, macro rows 28.032 um apart
+     - sign-off, electrical and record failed
+     - +34.2
+     - 0
+     - +7.4
+     - 0
+     - 8
+     - 13,570
+     - 25-sixteen-banks
+   * - 48
+     - macro rows 28.080 um apart
+     - sign-off, electrical and record failed
+     - +34.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 13,589
+     - 25-sixteen-banks
+   * - 49
+     - input nets held after the clock tree, outline frozen, ``--record``
+     - SIGNOFF PASS
+     - +31.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 13,592
+     - 25-sixteen-banks
+   * - 50
+     - run 49 with the sizing recovery, which changed no cell
+     - routing
+     - +25.8 (router's extraction)
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 13,592
+     - 25-sixteen-banks

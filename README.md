@@ -10,39 +10,44 @@ sums. The block is one flat ASAP7 macro with eight `fakeregfile_128x64` SRAMs,
 closed at 1.0625 GHz at SS with 5% OCV. Later releases add a count of clipped
 bytes, a 1.2 GHz grade, a smaller outline with spare cells, by a
 metal-only ECO bus errors and a revision register, and a lower-power revision
-with release 1.4's function.
+with release 1.4's function. Release 1.6, in development, holds the tile in
+sixteen `fakeregfile_64x64` banks and takes 0.789 contributions per lane per
+cycle on the workload; its RTL and outline are frozen and its first full pass
+signs off.
 
 ![Routed layout of release 1.0, run 27](runs/images/layout.png)
 
 ## Targets and results
 
 Each column gives the sign-off figures of the release run named in its
-heading. The specification's limit is in the first column.
+heading. The specification's limit is in the first column. Release 1.6's
+column is its first full pass, before its release.
 
-| Target | 1.0 (run 27) | 1.1 (run 29) | 1.2 (run 31) | 1.3 (run 34) | 1.4 (run 36) | 1.5 (run 44) |
-|---|---|---|---|---|---|---|
-| setup slack at SS, 0.63 V, 100 C, 5% OCV, core period 941.18 ps (1.2: 833.33 ps) | +41.7 ps | +39.5 ps | +30.3 ps | +41.6 ps | +41.6 ps | +45.3 ps |
-| hold slack at SS and FF, none negative | +8.6 ps | +6.6 ps | +7.5 ps | +7.3 ps | +7.3 ps | +7.6 ps |
-| SLVT share, at most 28% of cells | 3.9% | 3.9% | 5.9% | 2.6% | 2.6% | 3.6% |
-| static drop per rail, at most 3% (estimate) | VDD 2.08%, VSS 2.12% | VDD 2.08%, VSS 2.12% | VDD 2.37%, VSS 2.41% | VDD 2.61%, VSS 2.54% | VDD 2.61%, VSS 2.54% | VDD 2.44%, VSS 2.39% |
-| global-route overflow 0, pin order unchanged | 0, 583 pins in order | 0, pin order kept | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order |
-| sustained throughput, at least 0.55 per lane per cycle, bit-exact | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 |
-| clock-pin slew, at most 60 ps at TT, every corner and mode | - | - | 28.9 ps | 28.7 ps | 28.7 ps | 34.1 ps |
-| die area, at most 27,700 um2 (1.3 to 1.5: 23,500 um2), 2:1 | 27,697 um2 | 27,697 um2, kept | 27,697 um2, kept | 22,852 um2 | 22,852 um2, kept | 22,852 um2, kept |
-| starting utilization, 46% (1.3: 57.0 to 58.0%, 1.5: 56.0 to 57.0%) | 45.99% | - | 46.60% (ceiling 46.7%) | 57.49% | - | 56.51% |
-| power on the workload (estimate; 1.5: logic at most 27.0 mW) | 64.8 mW | 64.9 mW | 73.6 mW | 65.0 mW | 65.0 mW | 59.97 mW, logic 26.81 mW (goal 27.0) |
-| cells added, removed and moved by an ECO, and nets rerouted | - | 1,566, 158, 0 and 3,108 (goals 2,300, 400, 0 and 4,600) | - | - | 0, 0, 0 and 97 (goal 142) |- |
-| masks changed against release 1.3 | - | - | - | - | 13 (M1 to M7, V1 to V6) |- |
-| spare cells | - | - | - | 83 groups, 747 cells, largest distance 11.59 um | 40 gates and 2 flops used, 705 cells left | 83 groups, 747 cells |
-| coverage 90%, mutants 85% of all and 70% of control | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | passed | passed | 100%, 99.4%; 96.7%, 95% (93.3%, 85% at a release) |
-| planted faults, each caught | 6 of 6 | 1 of 1 | 7 of 7 | 8 of 8 | 8 of 8 | 9 of 9 |
+| Target | 1.0 (run 27) | 1.1 (run 29) | 1.2 (run 31) | 1.3 (run 34) | 1.4 (run 36) | 1.5 (run 44) | 1.6 (run 49) |
+|---|---|---|---|---|---|---|---|
+| setup slack at SS, 0.63 V, 100 C, 5% OCV, core period 941.18 ps (1.2: 833.33 ps) | +41.7 ps | +39.5 ps | +30.3 ps | +41.6 ps | +41.6 ps | +45.3 ps | +31.9 ps |
+| hold slack at SS and FF, none negative | +8.6 ps | +6.6 ps | +7.5 ps | +7.3 ps | +7.3 ps | +7.6 ps | +7.5 ps |
+| SLVT share, at most 28% of cells | 3.9% | 3.9% | 5.9% | 2.6% | 2.6% | 3.6% | 3.5% |
+| static drop per rail, at most 3% (estimate) | VDD 2.08%, VSS 2.12% | VDD 2.08%, VSS 2.12% | VDD 2.37%, VSS 2.41% | VDD 2.61%, VSS 2.54% | VDD 2.61%, VSS 2.54% | VDD 2.44%, VSS 2.39% | VDD 2.57%, VSS 2.59% |
+| global-route overflow 0, pin order unchanged | 0, 583 pins in order | 0, pin order kept | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order |
+| sustained throughput, at least 0.55 per lane per cycle, bit-exact | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 | 0.789 (goal 0.75) |
+| clock-pin slew, at most 60 ps at TT, every corner and mode | - | - | 28.9 ps | 28.7 ps | 28.7 ps | 34.1 ps | 33.4 ps |
+| die area, at most 27,700 um2 (1.3 to 1.5: 23,500 um2), 2:1 | 27,697 um2 | 27,697 um2, kept | 27,697 um2, kept | 22,852 um2 | 22,852 um2, kept | 22,852 um2, kept | 36,428 um2, no goal yet |
+| starting utilization, 46% (1.3: 57.0 to 58.0%, 1.5: 56.0 to 57.0%) | 45.99% | - | 46.60% (ceiling 46.7%) | 57.49% | - | 56.51% | 45.94% |
+| power on the workload (estimate; 1.5: logic at most 27.0 mW) | 64.8 mW | 64.9 mW | 73.6 mW | 65.0 mW | 65.0 mW | 59.97 mW, logic 26.81 mW (goal 27.0) | 100.7 mW |
+| cells added, removed and moved by an ECO, and nets rerouted | - | 1,566, 158, 0 and 3,108 (goals 2,300, 400, 0 and 4,600) | - | - | 0, 0, 0 and 97 (goal 142) |- | - |
+| masks changed against release 1.3 | - | - | - | - | 13 (M1 to M7, V1 to V6) |- | - |
+| spare cells | - | - | - | 83 groups, 747 cells, largest distance 11.59 um | 40 gates and 2 flops used, 705 cells left | 83 groups, 747 cells | 132 groups, 1,188 cells, largest distance 11.37 um |
+| coverage 90%, mutants 85% of all and 70% of control | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | passed | passed | 100%, 99.4%; 96.7%, 95% (93.3%, 85% at a release) | 100%, 99.4%; 96.7%, 90% |
+| planted faults, each caught | 6 of 6 | 1 of 1 | 7 of 7 | 8 of 8 | 8 of 8 | 9 of 9 | none yet |
 
 A dash marks a target that the release does not have or whose figure its
 release run did not record. Drop and power are estimates, because they rest
 on the kit's typical-only SRAM view and an assumed 4 mW per SRAM (4.52 mW in
 release 1.2). Runs 34, 36 and 45 repeat the development runs 33, 35 and 44
 from a fresh clone with the same final DEF and figures. Every figure comes from
-the commit of its release in the table below. The last of these runs, run 45 on
+the commit of its release in the table below, release 1.6's from commit
+5659869. The last of these runs, run 45 on
 a fresh clone of commit 2d79973, rebuilt releases 1.0 to 1.4 to their earlier
 final DEFs and gave `SIGNOFF PASS` for all six releases.
 
@@ -57,6 +62,7 @@ final DEFs and gave `SIGNOFF PASS` for all six releases.
 | 1.4 | bus errors and REVISION, metal-only ECO on 1.3 | `signoff/bev_splat_compact_eco.toml` | 36 | 1d77cc3 | signed off |
 | 1.5 | 1.4's function at lower power, laid out anew on 1.3's outline | `signoff/bev_splat_lowpower.toml` | 45 | 2d79973 | signed off |
 | 1.5.1 | 1.5 with SS views that count input setup as sign-off does; same final DEF | `signoff/bev_splat_lowpower.toml` | 46 | 19084a3 | signed off |
+| 1.6 | sixteen banks of 64-word register files, 0.789 per lane per cycle | `signoff/bev_splat_bank16.toml` | 49 | 5659869 | RTL and outline frozen, first full pass signs off; views and release to follow |
 
 How each release is built, its full table of targets and what it closed and
 left open are in *Releases of bev_splat* ([doc/releases.rst](doc/releases.rst)).
@@ -67,10 +73,25 @@ described in *Integration notes for bev_splat*
 
 ## What is open
 
-Every release passes sign-off, at a release too, and its hand-off views are
-held to the committed ones. The RTL is frozen at eight lanes at commit
-c4bed36, and an RTL or outline change needs a reason from a report, a review
-or a failing test. These points remain open:
+Releases 1.0 to 1.5.1 pass sign-off, at a release too, and their hand-off
+views are held to the committed ones. The RTL is frozen at eight lanes at
+commit c4bed36, and an RTL or outline change needs a reason from a report, a
+review or a failing test. Release 1.6's RTL (`bank16/rtl.patch` at commit
+455e4cf) and outline (`bank16/outline.tcl`) are frozen, and its first full
+pass gives `SIGNOFF PASS`. These points remain open:
+
+* Release 1.6 has no hand-off views yet (they will name the hard macro
+  `bev_splat_bank16`), no planted faults in its configuration, and no die-area
+  goal among its locked limits, which the frozen outline will set. It has not
+  been run with `--release`.
+* In release 1.6 a queue holds at most three of its four entries, R1's base
+  keeps a wider gate than it needs, and the drain slots' registers stand at
+  the south, 150 um from the upper banks (plan, section RTL freeze). Its
+  crossbar reaches 107% of a gcell's capacity with no overflow, and hold
+  repair adds 4,512 buffers against release 1.5's 2,236.
+* The sizing recovery changed no cell on release 1.5's layout or on release
+  1.6's (run 50), because the repair takes back a round that ends below its
+  aim, and release 1.6's worst setup slack lies below it from the start.
 
 * SRAM timing, power and drop rest on the kit's typical-only SRAM view and an
   assumed power per SRAM. Glitch power is not counted.
@@ -106,9 +127,7 @@ or a failing test. These points remain open:
   release notes. In release 1.5 two survive the extra lockstep bench, and five
   the locked bench alone, which is what counts at a release (93.3% and 85%).
 * Release 1.5 meets its logic power goal by 0.19 mW (26.81 against 27.0 mW),
-  on sign-off's estimate at TT. Its sizing recovery after routing changed
-  nothing on the release layout, because the repair takes a whole round back
-  when its last step ends a little below its aim.
+  on sign-off's estimate at TT.
 * Release 1.1's ECO reuses routed nets on the strength of simulation over
   16,384 patterns. Twice it matched nets that differ in rare cases and
   sign-off's `equiv` caught it, so a future patch may need the same loop.
@@ -139,8 +158,8 @@ inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run, release 1.4's patched bench under its own configuration, and release 1.5's bench (lock, design, bench with the extra lockstep bench), its lockstep compare with release 1.4's RTL, and its flow through placement with the floorplan, spare-cell and scan check and the early sign-off run |
-| `make signoff` | for releases 1.0 to 1.5, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off |
+| `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run, release 1.4's patched bench under its own configuration, and release 1.5's bench (lock, design, bench with the extra lockstep bench), its lockstep compare with release 1.4's RTL, and its flow through placement with the floorplan, spare-cell and scan check and the early sign-off run, and release 1.6's bench (lock, design, bench), model check, transaction compare with its planted fault, extra bench, and flow through placement with its checks and early sign-off run |
+| `make signoff` | for releases 1.0 to 1.6, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views (release 1.6 without them) and the whole sign-off |
 | `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
 | `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 to 1.4 into `build/eco/views`, `build/grade/views`, `build/compact/views` and `build/compact_eco/views` |
@@ -163,13 +182,16 @@ inputs changes.
 | `make lowpower-final`, `make lowpower-checks`, `make lowpower-signoff` | release 1.5: the patched sources, synthesis and layout, its own checks (release 1.3's, the floorplan check on the final DEF, and the lockstep compare), and its sign-off with the FF view's hold and the SS view's setup against sign-off's |
 | `make lowpower-sim`, `make lockstep`, `make lockstep-plant` | release 1.5's locked bench on its RTL; every run compared with release 1.4's RTL at every output in every cycle; the compare seen to fail on a late `up_ready` that the bench passes |
 | `make lowpower-handoff-update`, `make lowpower-timing-list`, `make power-groups` | the release 1.5 views and spare list, copied into `views/1.5`; its timing by path class; sign-off's power by register group of two runs |
+| `make bank16-final`, `make bank16-checks`, `make bank16-signoff` | release 1.6: the patched sources, synthesis and layout, its own checks (release 1.5's, the floorplan check on the final DEF), and its sign-off |
+| `make bank16-sim`, `make bank16-model`, `make bank16-txn`, `make bank16-txn-plant`, `make bank16-extra` | release 1.6's locked bench on its RTL; the cycle model on the bench's beats; every drain beat and AXI response compared with release 1.5's RTL, and that compare seen to fail on a planted change that the bench passes; the extra bench for the sixteen banks |
+| `make bank16-timing-list-placed`, `make bank16-drop-placed`, `make bank16-outline-freeze`, `make bank16-pictures` | release 1.6's placed timing by class; the drop estimate of the placed floorplan; its frozen rows and sites; the run record's pictures |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, with wrappers for the SRAM, clock gate and reset synchronizer |
-| `models/` | the simulation model of the SRAM with the LEF's pins |
+| `models/` | the simulation models of the two SRAMs with their LEFs' pins |
 | `tb/` | the self-checking testbench (ten runs; eleven with the patch of release 1.1, twelve with that of release 1.4) |
 | `model/` | the bit-exact reference model and the cycle model of the contribution path |
 | `tests/` | the model's tests, the generated replay cases, the four-state reset check and the planted faults |
@@ -186,3 +208,4 @@ inputs changes.
 | `compact/` | the description and frozen outline of the compact release 1.3 |
 | `compact_eco/` | the description of release 1.4 |
 | `lowpower/` | the power patch and the description of release 1.5 |
+| `bank16/` | the sixteen-bank patch, the description and the frozen outline of release 1.6 |
