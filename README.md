@@ -89,6 +89,10 @@ pass gives `SIGNOFF PASS`. These points remain open:
   the south, 150 um from the upper banks (plan, section RTL freeze). Its
   crossbar reaches 107% of a gcell's capacity with no overflow, and hold
   repair adds 4,512 buffers against release 1.5's 2,236.
+* Release 1.6 repeats some lines where a shared piece could serve: its
+  floorplan stage repeats the area sums of release 1.0's, its extra bench and
+  transaction monitor repeat the block's port list as the lockstep files do,
+  and the 64-word SRAM model repeats the 128-word one (`duplicates`).
 * The sizing recovery changed no cell on release 1.5's layout or on release
   1.6's (run 50), because the repair takes back a round that ends below its
   aim, and release 1.6's worst setup slack lies below it from the start.
