@@ -14,8 +14,8 @@ Release 1.6 keeps every port, register, reset and result of release 1.5. Only
 the cycles in which ``up_ready`` accepts beats change, because the tile is
 held in sixteen banks, so more beats are taken per cycle on average (see
 *Throughput*). Every drain beat and every AXI response is the same and comes in
-the same order, and ``up_ready`` rises after a core reset in the same cycle as
-in release 1.5. The value of ``dr_data`` while ``dr_valid`` is low is not
+the same order. After a core reset the tile is cleared in 128 cycles, as in
+release 1.5, before ``up_ready`` rises. The value of ``dr_data`` while ``dr_valid`` is low is not
 specified from release 1.6 on.
 
 Ports
