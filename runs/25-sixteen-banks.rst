@@ -97,7 +97,10 @@ Runs
       figures: bench_lane_throughput=0.789 synth_cells=71102 die_area_um2=36428 ... setup_slack_ns=0.031905 hold_slack_ns=0.00753
       SIGNOFF PASS bev_splat_bank16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-  ``make bank16-checks`` passed on it: the floorplan check on the placed and
+  Its final DEF (sha256 beginning 6303271d) was rebuilt byte for byte by
+  ``make bank16-final`` on a fresh clone of commit 9aac112, which also rebuilt
+  releases 1.0 to 1.5 to their final DEFs after the shared scripts had
+  changed. ``make bank16-checks`` passed on it: the floorplan check on the placed and
   the final DEF, overflow 0 with the pins in order, SLVT 3.5% (2,909 of 83,918
   cells), scan shift through all 8 chains, equivalence of the routed netlist
   with the RTL and the four-state reset check.
