@@ -70,3 +70,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_throughput"
 min = 0.75
+
+# OUTLINE
+# Frozen at RTL freeze for 46% starting utilization at sixteen banks: die
+# 269.838 x 135.000 um, 2:1, long edge south.
+[[goal]]
+figure = "die_area_um2"
+max = 36430
