@@ -107,7 +107,7 @@ $(MACRO_VIEW): scripts/macro_power_view.py
 	python3 scripts/macro_power_view.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
 
 # SIMULATION
-SIM_FILES = $(sort $(wildcard tb/*.sv)) $(RTL_FILES) models/fakeregfile_128x64.sv tests/models/icg_model.sv
+SIM_FILES = $(sort $(wildcard tb/*.sv)) $(RTL_FILES) models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv
 SIM_TESTS = random forward passes drain checksum axi reset_core reset_axi reset_both workload
 SIM_SEED ?= 1
 
@@ -125,7 +125,7 @@ sim:
 	test -z "$$failed" || { echo "sim failed:$$failed"; exit 1; }
 
 # FOUR-STATE RESET CHECK
-XCHECK_FILES = tests/xcheck/bev_splat_xcheck_tb.sv $(RTL_FILES) models/fakeregfile_128x64.sv tests/models/icg_model.sv
+XCHECK_FILES = tests/xcheck/bev_splat_xcheck_tb.sv $(RTL_FILES) models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv
 
 XCHECK_DIR ?= build/xcheck
 

@@ -6,7 +6,7 @@ BANK16_DIR        := build/bank16
 BANK16_SRC        := $(BANK16_DIR)/src
 BANK16_PATCH      := bank16/rtl.patch
 BANK16_RTL         = $(sort $(addprefix $(BANK16_SRC)/,$(RTL_FILES) rtl/bev_tie.sv rtl/bev_drain_slot.sv))
-BANK16_MODELS     := models/fakeregfile_64x64.sv tests/models/icg_model.sv tests/models/tie_model.sv
+BANK16_MODELS     := models/fakeregfile_64x64.sv models/fakeregfile.sv tests/models/icg_model.sv tests/models/tie_model.sv
 BANK16_MACRO_VIEW := build/views/fakeregfile_64x64.lib
 
 .PHONY: bank16-src bank16-sim bank16-xcheck bank16-synth bank16-views

@@ -44,7 +44,7 @@ COMPACT_MAKE = $(MAKE) STAMP_DIR=$(COMPACT_DIR) END_BANK_STRAPS=$(COMPACT_END_BA
   SPARE_PITCH=$(COMPACT_SPARE_PITCH) SPARE_GROUPS=$(COMPACT_SPARE_GROUPS) SPARE_DISTANCE=$(COMPACT_SPARE_DISTANCE) \
   SIGNOFF_CONFIG=$(COMPACT_CONFIG) EXTRACT_DIR=$(COMPACT_EXTRACT) HANDOFF_DIR=$(COMPACT_DIR)/views \
   SCAN_DIR=$(COMPACT_DIR)/scan EQUIV_WORK=$(COMPACT_DIR)/equiv EQUIV_NETLIST=$(COMPACT_DIR)/layout/final.v \
-  XCHECK_FILES='$(COMPACT_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(COMPACT_RTL) models/fakeregfile_128x64.sv tests/models/icg_model.sv' \
+  XCHECK_FILES='$(COMPACT_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(COMPACT_RTL) models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv' \
   XCHECK_DIR=$(COMPACT_DIR)/xcheck VIEW_HOLD_SIGNOFF=build/signoff/bev_splat_compact/timing/func/FF
 
 .PHONY: compact-src compact-synth compact-floorplan compact-place compact-groute compact-final compact-checks \

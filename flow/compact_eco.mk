@@ -96,7 +96,7 @@ compact-eco-prove: $(CECO_NETLIST)/patch.tcl
 	  --work $(CECO_DIR)/equiv_patch $(CECO_RTL)
 
 # SIMULATION OF THE PATCHED RTL
-CECO_SIM_FILES = $(sort $(wildcard $(CECO_SRC)/tb/*.sv)) $(CECO_RTL) models/fakeregfile_128x64.sv tests/models/icg_model.sv
+CECO_SIM_FILES = $(sort $(wildcard $(CECO_SRC)/tb/*.sv)) $(CECO_RTL) models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv
 CECO_SIM_TESTS = $(SIM_TESTS) saturation bus_error
 
 compact-eco-sim: $(CECO_SRC)/applied
@@ -114,7 +114,7 @@ compact-eco-sim: $(CECO_SRC)/applied
 
 compact-eco-xcheck: $(CECO_SRC)/applied
 	$(MAKE) xcheck XCHECK_DIR=$(CECO_DIR)/xcheck \
-	  XCHECK_FILES='$(CECO_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(CECO_RTL) models/fakeregfile_128x64.sv tests/models/icg_model.sv'
+	  XCHECK_FILES='$(CECO_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(CECO_RTL) models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv'
 
 # LAYOUT
 # One stage reads release 1.3's routed database, applies the patch and routes the touched
@@ -207,7 +207,7 @@ compact-eco-report-clocks:
 compact-eco-scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(CECO_LAYOUT)/final.v --chains $(CECO_LAYOUT)/reports/scan_chains.txt \
 	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM --cell-models $(PLATFORM_DIR)/verilog/stdcell \
-	  --macro-model models/fakeregfile_128x64.sv --work $(CECO_DIR)/scan --simulator '$(SIM)'
+	  --macro-model models/fakeregfile_128x64.sv --macro-model models/fakeregfile.sv --work $(CECO_DIR)/scan --simulator '$(SIM)'
 
 compact-eco-equiv:
 	$(EQUIV) --netlist $(CECO_LAYOUT)/final.v --renamed $(CECO_NETLIST)/renamed.txt --stages $(CECO_SYNTH_DIR)/stages --work $(CECO_DIR)/equiv $(CECO_RTL)

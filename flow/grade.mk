@@ -25,7 +25,7 @@ GRADE_MAKE = $(MAKE) STAMP_DIR=$(GRADE_DIR) CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
   UTILIZATION_CEILING=$(GRADE_UTILIZATION_CEILING) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
   EXTRACT_DIR=$(GRADE_EXTRACT) HANDOFF_DIR=$(GRADE_DIR)/views SCAN_DIR=$(GRADE_DIR)/scan \
   EQUIV_WORK=$(GRADE_DIR)/equiv EQUIV_NETLIST=$(GRADE_DIR)/layout/final.v \
-  XCHECK_FILES='$(GRADE_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(GRADE_RTL) models/fakeregfile_128x64.sv tests/models/icg_model.sv' \
+  XCHECK_FILES='$(GRADE_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(GRADE_RTL) models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv' \
   XCHECK_DIR=$(GRADE_DIR)/xcheck VIEW_HOLD_SIGNOFF=build/signoff/bev_splat_1200/timing/func/FF
 
 .PHONY: grade-src grade-synth grade-place grade-groute grade-final grade-checks grade-extract \

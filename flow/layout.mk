@@ -51,7 +51,7 @@ $(LAYOUT_DIR)/$(2).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 	@cat $(LAYOUT_DIR)/logs/$(1).time
 endef
 
-$(eval $(call layout_stage,floorplan,1_floorplan,$(SYNTH_NETLIST) $(MACRO_LEF) $(MACRO_LIB) $(wildcard $(OUTLINE_FILE))))
+$(eval $(call layout_stage,floorplan,1_floorplan,$(SYNTH_NETLIST) $(MACRO_LEF) $(MACRO_LIB) $(wildcard $(OUTLINE_FILE)) flow/floorplan_common.tcl))
 $(eval $(call layout_stage,scan_swap,2_scan_swap,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,pins,3_pins,$(LAYOUT_DIR)/2_scan_swap.odb $(PIN_ORDER)))
 $(eval $(call layout_stage,macros,4_macros,$(LAYOUT_DIR)/3_pins.odb))

@@ -7,7 +7,7 @@ LOCKSTEP_REF_SRC ?= build/compact_eco/src
 LOCKSTEP_NEW_SRC ?= build/lowpower/src
 LOCKSTEP_DIR     ?= build/lockstep
 LOCKSTEP_WRAPPER := tests/lockstep/bev_splat_lockstep.sv
-LOCKSTEP_MODELS   = $(sort $(wildcard tests/models/*.sv)) models/fakeregfile_128x64.sv
+LOCKSTEP_MODELS   = $(sort $(wildcard tests/models/*.sv)) models/fakeregfile_128x64.sv models/fakeregfile.sv
 LOCKSTEP_BENCH    = $(sort $(wildcard $(LOCKSTEP_REF_SRC)/tb/*.sv))
 LOCKSTEP_DESIGN  := compact_eco/design.json
 LOCKSTEP_RUNS     = $(patsubst "+test=%",%,$(shell grep -o '"+test=[A-Za-z0-9_]*"' $(LOCKSTEP_DESIGN)))

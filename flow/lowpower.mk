@@ -11,7 +11,7 @@ LOWPOWER_RTL       = $(sort $(addprefix $(LOWPOWER_SRC)/,$(RTL_FILES) rtl/bev_ti
 LOWPOWER_EXTRACT  := build/signoff/extract_lowpower
 LOWPOWER_TIMING   := build/signoff/bev_splat_lowpower/timing/func
 LOWPOWER_COMMITTED_VIEWS := views/1.5
-LOWPOWER_MODELS   := models/fakeregfile_128x64.sv tests/models/icg_model.sv tests/models/tie_model.sv
+LOWPOWER_MODELS   := models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv tests/models/tie_model.sv
 
 .PHONY: lowpower-src lowpower-synth lowpower-sim lowpower-xcheck
 

@@ -85,7 +85,7 @@ eco-prove: $(ECO_NETLIST_DIR)/patch.tcl
 	  --work build/eco/equiv_patch $(ECO_RTL)
 
 # SIMULATION OF THE PATCHED RTL
-ECO_SIM_FILES = $(sort $(wildcard $(ECO_SRC)/tb/*.sv)) $(ECO_RTL) models/fakeregfile_128x64.sv tests/models/icg_model.sv
+ECO_SIM_FILES = $(sort $(wildcard $(ECO_SRC)/tb/*.sv)) $(ECO_RTL) models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv
 ECO_SIM_TESTS = $(SIM_TESTS) saturation
 
 eco-sim: $(ECO_SRC)/applied
@@ -103,7 +103,7 @@ eco-sim: $(ECO_SRC)/applied
 
 eco-xcheck: $(ECO_SRC)/applied
 	@mkdir -p build/eco/xcheck
-	$(SIM) $(ECO_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(ECO_RTL) models/fakeregfile_128x64.sv tests/models/icg_model.sv \
+	$(SIM) $(ECO_SRC)/tests/xcheck/bev_splat_xcheck_tb.sv $(ECO_RTL) models/fakeregfile_128x64.sv models/fakeregfile.sv tests/models/icg_model.sv \
 	  --top $(TOP)_xcheck_tb > build/eco/xcheck/xcheck.log 2>&1 || { tail -n 20 build/eco/xcheck/xcheck.log; exit 1; }
 	@grep -h "XCHECK" build/eco/xcheck/xcheck.log
 	@grep -q "XCHECK PASS" build/eco/xcheck/xcheck.log

@@ -4,7 +4,7 @@
 SCAN_DIR     ?= build/scan
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/reports/scan_chains.txt
-SCAN_MACRO_MODEL ?= models/fakeregfile_128x64.sv
+SCAN_MACRO_MODEL ?= models/fakeregfile_128x64.sv models/fakeregfile.sv
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= python3
 
@@ -16,6 +16,6 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(if $(SIM),,$(error SIM is not set: include tools/tools.mk))
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --liberty-dir $(PLATFORM_DIR)/lib/NLDM --cell-models $(PLATFORM_DIR)/verilog/stdcell \
-	  --macro-model $(SCAN_MACRO_MODEL) --work $(SCAN_DIR) --simulator '$(SIM)'
+	  $(addprefix --macro-model ,$(SCAN_MACRO_MODEL)) --work $(SCAN_DIR) --simulator '$(SIM)'
 
 .PHONY: scan-shift

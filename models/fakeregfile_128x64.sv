@@ -1,4 +1,4 @@
-// Behavioural model of the fakeregfile_128x64 macro with the pins of its LEF view.
+// The fakeregfile_128x64 macro with the pins of its LEF view, on the shared model.
 module fakeregfile_128x64 (
   output logic [63:0] rdata_out,
   input  logic [63:0] wdata_in,
@@ -11,25 +11,6 @@ module fakeregfile_128x64 (
   input  logic        rclk
 );
 
-  logic [63:0] memory [128];
-
-  // WRITE PORT
-  always_ff @(posedge wclk) begin
-    if (wen_in)
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-  end
-
-  // READ PORT
-  // The two clocks are taken as one edge. A read of the row that is written
-  // at the same edge returns the inverted old word, so that a design relying
-  // on it fails in simulation.
-  always_ff @(posedge rclk) begin
-    if (ren_in) begin
-      if (wen_in && waddr_in == raddr_in)
-        rdata_out <= ~memory[raddr_in];
-      else
-        rdata_out <= memory[raddr_in];
-    end
-  end
+  fakeregfile #(.WORDS(128)) u_model (.*);
 
 endmodule

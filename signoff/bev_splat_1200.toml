@@ -49,7 +49,7 @@ built = "build/grade/views/*.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
+model = ["models/fakeregfile_128x64.sv", "models/fakeregfile.sv"]
 lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[allow]]

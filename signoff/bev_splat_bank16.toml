@@ -32,7 +32,7 @@ output_ns = [0.0, 0.400]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
+model = ["models/fakeregfile_64x64.sv", "models/fakeregfile.sv"]
 lib = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fakeregfile_64x64.lib", fast = "build/views/fakeregfile_64x64.lib" }
 
 [[allow]]

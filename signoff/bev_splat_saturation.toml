@@ -63,7 +63,7 @@ built = "build/eco/views/*.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
+model = ["models/fakeregfile_128x64.sv", "models/fakeregfile.sv"]
 lib = { slow = "build/views/fakeregfile_128x64.lib", typical = "build/views/fakeregfile_128x64.lib", fast = "build/views/fakeregfile_128x64.lib" }
 
 [[allow]]

@@ -63,47 +63,7 @@ module bev_splat_bank16_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  bev_splat dut (
-    .up_valid   (up_valid),
-    .up_ready   (up_ready),
-    .up_feature (up_feature),
-    .up_weight  (up_weight),
-    .up_index   (up_index),
-    .up_mask    (up_mask),
-    .up_camera  (up_camera),
-    .up_last    (up_last),
-    .dr_valid   (dr_valid),
-    .dr_ready   (dr_ready),
-    .dr_data    (dr_data),
-    .dr_last    (dr_last),
-    .axi_awvalid(axi_awvalid),
-    .axi_awready(axi_awready),
-    .axi_awaddr (axi_awaddr),
-    .axi_awprot (axi_awprot),
-    .axi_wvalid (axi_wvalid),
-    .axi_wready (axi_wready),
-    .axi_wdata  (axi_wdata),
-    .axi_wstrb  (axi_wstrb),
-    .axi_bvalid (axi_bvalid),
-    .axi_bready (axi_bready),
-    .axi_bresp  (axi_bresp),
-    .axi_arvalid(axi_arvalid),
-    .axi_arready(axi_arready),
-    .axi_araddr (axi_araddr),
-    .axi_arprot (axi_arprot),
-    .axi_rvalid (axi_rvalid),
-    .axi_rready (axi_rready),
-    .axi_rdata  (axi_rdata),
-    .axi_rresp  (axi_rresp),
-    .irq        (irq),
-    .clk        (clk),
-    .axi_clk    (axi_clk),
-    .rst_n      (rst_n),
-    .axi_rst_n  (axi_rst_n),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .scan_out   (scan_out)
-  );
+  bev_splat dut (.*);
 
   // RUN CONTROL
   string test_name = "queues";

@@ -89,10 +89,10 @@ pass gives `SIGNOFF PASS`. These points remain open:
   the south, 150 um from the upper banks (plan, section RTL freeze). Its
   crossbar reaches 107% of a gcell's capacity with no overflow, and hold
   repair adds 4,512 buffers against release 1.5's 2,236.
-* Release 1.6 repeats some lines where a shared piece could serve: its
-  floorplan stage repeats the area sums of release 1.0's, its extra bench and
-  transaction monitor repeat the block's port list as the lockstep files do,
-  and the 64-word SRAM model repeats the 128-word one (`duplicates`).
+* Release 1.6's transaction monitor declares the block's ports again, as
+  release 1.5's lockstep checker does, because a module bound into the design
+  needs ports of its own. Its extra bench declares them again as the locked
+  bench does, and connects them with `.*`.
 * The sizing recovery changed no cell on release 1.5's layout or on release
   1.6's (run 50), because the repair takes back a round that ends below its
   aim, and release 1.6's worst setup slack lies below it from the start.
@@ -195,7 +195,7 @@ inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, with wrappers for the SRAM, clock gate and reset synchronizer |
-| `models/` | the simulation models of the two SRAMs with their LEFs' pins |
+| `models/` | the simulation model of the register files, and a wrapper with its LEF's pins for each of the two SRAMs |
 | `tb/` | the self-checking testbench (ten runs; eleven with the patch of release 1.1, twelve with that of release 1.4) |
 | `model/` | the bit-exact reference model and the cycle model of the contribution path |
 | `tests/` | the model's tests, the generated replay cases, the four-state reset check and the planted faults |
