@@ -156,6 +156,10 @@ signoff-early: $(EARLY_INPUT) views
 # order, for the integrator. Each Liberty view is written in a session of its
 # own from the sign-off command's extraction of its corner.
 HANDOFF_DIR ?= build/layout/views
+# The hard macro's name in the views where it is not the RTL top's, and the SRAM view that the
+# views are timed with
+VIEW_CELL ?=
+VIEW_MACRO_LIB ?= $(MACRO_VIEW)
 HANDOFF_LOGS ?= $(LAYOUT_DIR)/logs
 EXTRACT_DIR ?= build/signoff/extract
 HANDOFF_SPEF_SS ?= $(EXTRACT_DIR)/parasitics/SS.spef
@@ -197,11 +201,12 @@ handoff-views:
 	for corner in ss ff; do \
 	  case $$corner in ss) spef=$(abspath $(HANDOFF_SPEF_SS));; ff) spef=$(abspath $(HANDOFF_SPEF_FF));; esac; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_THREADS=4 \
-	  FUNC_SDC=$(abspath $(FUNC_SDC)) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CORNER=$$corner \
-	  VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SPEF=$$spef $(grade_settings) \
+	  FUNC_SDC=$(abspath $(FUNC_SDC)) MACRO_LIB=$(abspath $(VIEW_MACRO_LIB)) VIEW_CORNER=$$corner \
+	  VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SPEF=$$spef VIEW_CELL=$(VIEW_CELL) $(grade_settings) \
 	  $(PNR) -log $(HANDOFF_LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
 	  || { tail -n 20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	$(if $(VIEW_CELL),$(PYTHON) scripts/rename_gds_top.py $(HANDOFF_DIR)/$(VIEW_CELL).gds --from $(TOP) --to $(VIEW_CELL))
 	cp flow/pin_order.txt $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
@@ -230,8 +235,8 @@ VIEW_SETUP_REPORT ?= $(HANDOFF_LOGS)/view_setup_ss.txt
 # Use: $(call view_compare,CHECK,CORNER,LIB,SIGNOFF,REPORT)
 define view_compare
 	@mkdir -p $(dir $(5))
-	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_CHECK=$(1) VIEW_CORNER=$(2) \
-	  VIEW_LIB=$(abspath $(3)) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIB=$(abspath $(VIEW_MACRO_LIB)) VIEW_CHECK=$(1) VIEW_CORNER=$(2) \
+	  VIEW_LIB=$(abspath $(3)) VIEW_CELL=$(VIEW_CELL) FUNC_SDC=$(abspath $(FUNC_SDC)) \
 	  SIGNOFF_TIMING=$(abspath $(4)) VIEW_REPORT=$(abspath $(5)) $(grade_settings) \
 	  $(PNR) -log $(basename $(5)).log scripts/view_hold_compare.tcl > /dev/null \
 	  || { tail -n 20 $(basename $(5)).log; exit 1; }

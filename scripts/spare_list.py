@@ -50,6 +50,7 @@ def main():
     parser = argparse.ArgumentParser(description="List the spare cells of a layout by group, type and position.")
     parser.add_argument("def_file", help="final DEF")
     parser.add_argument("--used", help="spare cells used by a metal-only ECO, an instance and its role a line")
+    parser.add_argument("--cell", default="bev_splat", help="name of the hard macro in the views")
     arguments = parser.parse_args()
     try:
         cells = spare_cells(arguments.def_file)
@@ -71,10 +72,10 @@ def main():
     groups = len({cell[0] for cell in cells})
     source = Path(arguments.def_file).name
     if used is None:
-        print(f"# Spare cells of bev_splat, {groups} groups and {len(cells)} cells, written by "
+        print(f"# Spare cells of {arguments.cell}, {groups} groups and {len(cells)} cells, written by "
               f"scripts/spare_list.py from {source}.")
     else:
-        print(f"# Spare cells of bev_splat, {groups} groups and {len(cells)} cells, {len(used)} of them used, "
+        print(f"# Spare cells of {arguments.cell}, {groups} groups and {len(cells)} cells, {len(used)} of them used, "
               f"written by scripts/spare_list.py from {source} and {Path(arguments.used).name}.")
     print("# Positions are the lower-left corners of the cells in um, from the die's lower-left corner.")
     if used is not None:

@@ -40,9 +40,11 @@ if {![regexp {time\s+1ps} $units]} { error "view_hold_compare: the session's tim
 # WRAPPER
 # The view's bus pins are declared from the highest index down, and every
 # wrapper port is checked below to reach the block pin of the same name.
-set view [get_lib_cells */bev_splat]
-if {[llength $view] != 1} { error "view_hold_compare: $::env(VIEW_LIB) holds no single cell bev_splat" }
-if {[get_full_name $view] ne "bev_splat_$::env(VIEW_CORNER)/bev_splat"} {
+set cell bev_splat
+if {[info exists ::env(VIEW_CELL)] && $::env(VIEW_CELL) ne ""} { set cell $::env(VIEW_CELL) }
+set view [get_lib_cells */$cell]
+if {[llength $view] != 1} { error "view_hold_compare: $::env(VIEW_LIB) holds no single cell $cell" }
+if {[get_full_name $view] ne "${cell}_$::env(VIEW_CORNER)/$cell"} {
   error "view_hold_compare: $::env(VIEW_LIB) holds [get_full_name $view], not the $tag view"
 }
 set directions {}
@@ -75,7 +77,7 @@ set wrapper [file join [file dirname $::env(VIEW_REPORT)] view_${check}_wrapper.
 set handle [open $wrapper w]
 puts $handle "module bev_splat_wrapper ([join [dict keys $buses] {, }]);"
 puts $handle [join $declarations \n]
-puts $handle "  bev_splat u_block (\n[join $connections ,\n]\n  );"
+puts $handle "  $cell u_block (\n[join $connections ,\n]\n  );"
 puts $handle "endmodule"
 close $handle
 read_verilog $wrapper
