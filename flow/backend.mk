@@ -58,7 +58,11 @@ $(LAYOUT_DIR)/$(3).odb: $(LAYOUT_DIR)/stamps/$(1).sha256
 endef
 
 # STAGES
-$(eval $(call backend_stage,cts,cts,9_cts,$(LAYOUT_DIR)/8_detail_place.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) scripts/report_clocks.tcl flow/clock_clusters.tcl))
+# SRAM_CLOCK_LEAD reaches the clock tree stage alone, so that setting it leaves the placement as
+# it stands.
+cts_settings = $(if $(SRAM_CLOCK_LEAD),SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD))
+
+$(eval $(call backend_stage,cts,cts,9_cts,$(LAYOUT_DIR)/8_detail_place.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) scripts/report_clocks.tcl flow/clock_clusters.tcl,$$(cts_settings)))
 $(eval $(call backend_stage,groute,route_global,10_groute,$(LAYOUT_DIR)/9_cts.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call backend_stage,droute,route_detail,final,$(LAYOUT_DIR)/10_groute.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) flow/sizing_recovery.tcl))
 $(eval $(call backend_stage,eco,eco,eco,$(LAYOUT_DIR)/final.odb $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SPEF_SS) $(ECO_SPEF_FF),$$(eco_environment)))

@@ -117,7 +117,7 @@ dict for {macro pins} $sram_clock_pins {
     connect_pin sram_clock_net_$index $buffer/[[[$leaf_buffer getFirstOutput] getMTerm] getName]
     connect_pin sram_clock_net_$index [$sram_pin getName]
     place_inst -name $buffer -location [list [expr {$x / $dbu + $side}] [expr {$y / $dbu}]]
-    lappend sram_buffers [list $buffer [$sram_pin getName] $sinks]
+    lappend sram_buffers [list $buffer [$sram_pin getName] $sinks [$feed getNet]]
   }
 }
 detailed_placement
@@ -125,6 +125,75 @@ estimate_parasitics -placement
 
 # Keep the buffer size that brings each SRAM pin closest to the registers of its leaf at SS.
 set sram_buffer_sizes [concat $tree_buffers BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L]
+
+# SRAM CLOCK LEAD
+# Where SRAM_CLOCK_LEAD is set, each SRAM clock pin is aimed that many ps at SS ahead of the
+# registers that drive the SRAM's inputs checked at that pin, and not at its leaf registers. The
+# macro wants 50 ps of hold at every input, which a pin clocked with its drivers meets only
+# through hold buffers, one or two on most inputs. The buffer may then be fed from up to three
+# levels above its leaf, the feed and size coming closest to the aim being kept.
+set sram_lead ""
+if {[info exists ::env(SRAM_CLOCK_LEAD)] && $::env(SRAM_CLOCK_LEAD) ne ""} {
+  set sram_lead $::env(SRAM_CLOCK_LEAD)
+}
+
+proc sram_driver_latency {sram_pin} {
+  set registers {}
+  foreach edge [get_timing_edges -from [get_pins $sram_pin]] {
+    set data_pin [get_property $edge to_pin]
+    if {[get_property $data_pin direction] ne "input"} continue
+    foreach start [get_fanin -to $data_pin -startpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $start]
+      if {$cell eq ""} continue
+      foreach clock_pin [get_pins -quiet -of_objects $cell] {
+        if {[get_property $clock_pin is_clock] == 1} { dict set registers [get_full_name $clock_pin] $clock_pin }
+      }
+    }
+  }
+  if {![dict size $registers]} { error "no register drives the inputs of $sram_pin" }
+  expr {[tcl::mathop::+ {*}[lmap pin [dict values $registers] { pin_latency $pin ss }]] / [dict size $registers]}
+}
+
+proc feeds_above {net levels} {
+  set feeds [list $net]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+    set net NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL"} break
+    lappend feeds $net
+  }
+  return $feeds
+}
+
+if {$sram_lead ne ""} {
+  foreach entry $sram_buffers {
+    lassign $entry buffer sram_pin sinks feed
+    set target [expr {[sram_driver_latency $sram_pin] - $sram_lead}]
+    set input [get_pins $buffer/A]
+    set choice ""
+    foreach net [feeds_above $feed 3] {
+      disconnect_pin [get_full_name [get_property $input net]] $input
+      connect_pin [$net getName] $input
+      foreach size $sram_buffer_sizes {
+        replace_cell [get_cells $buffer] $size
+        estimate_parasitics -placement
+        set gap [expr {[pin_latency [get_pins $sram_pin] ss] - $target}]
+        if {$choice eq "" || abs($gap) < abs([lindex $choice 2])} { set choice [list $net $size $gap] }
+      }
+    }
+    lassign $choice net size gap
+    disconnect_pin [get_full_name [get_property $input net]] $input
+    connect_pin [$net getName] $input
+    replace_cell [get_cells $buffer] $size
+    puts [format "%s: %s from %s, %+.1f ps from %.1f ps ahead of its drivers at SS" $sram_pin $size [$net getName] $gap $sram_lead]
+  }
+  set sram_buffers {}
+}
+
 foreach entry $sram_buffers {
   lassign $entry buffer sram_pin sinks
   set target [expr {[tcl::mathop::+ {*}[lmap pin $sinks { pin_latency $pin ss }]] / [llength $sinks]}]

@@ -1,6 +1,7 @@
 # TIMING LIST
 # Reads DESIGN (.odb) with SPEF at SS (or, with SPEF=placement, with ideal clocks and wires
-# estimated from the placement), times the functional mode under FUNC_SDC at the period
+# estimated from the placement, and with SPEF=estimate, with the built tree and estimated wires
+# as the clock tree stage times them), times the functional mode under FUNC_SDC at the period
 # that CORE_PERIOD_PS gives, as sign-off does (propagated clocks, one corner loaded), and
 # writes REPORT, one line for each setup endpoint whose slack is below SLACK_MAX ps (default 0):
 # slack, launch clock, capture clock, startpoint, endpoint, the data arrival at the end, the
@@ -9,7 +10,8 @@ foreach name {DESIGN SPEF REPORT PLATFORM_DIR MACRO_LIB FUNC_SDC} {
   if {![info exists ::env($name)]} { error "timing_list: $name is not set" }
 }
 set placed [expr {$::env(SPEF) eq "placement"}]
-foreach name [expr {$placed ? {DESIGN MACRO_LIB FUNC_SDC} : {DESIGN SPEF MACRO_LIB FUNC_SDC}}] {
+set estimated [expr {$::env(SPEF) eq "estimate"}]
+foreach name [expr {$placed || $estimated ? {DESIGN MACRO_LIB FUNC_SDC} : {DESIGN SPEF MACRO_LIB FUNC_SDC}}] {
   if {![file readable $::env($name)]} { error "timing_list: cannot read $::env($name)" }
 }
 set slack_max 0.0
@@ -34,7 +36,13 @@ if {$placed} {
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF)
+  if {$estimated} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(SPEF)
+  }
 }
 
 # Clock periods as read, so that the report shows which period was timed.
