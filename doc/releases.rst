@@ -885,6 +885,17 @@ Each fault is planted in a copy of the project by a patch in
      - own scan shift simulation
    * - a bank's R2 gate opened by the R0 valid bit (release 1.5)
      - testbench ``random`` run
+   * - a lane's bank taken from index bits [2:0] instead of [3:0] (release 1.6)
+     - testbench ``random`` run
+   * - banks 8 to 15 marked as read on even drain steps, so that a drain slot
+       takes the wrong bank of its pair (release 1.6)
+     - testbench ``drain`` run
+   * - the clear walk after a core reset kept to banks 0 to 7 (release 1.6)
+     - testbench ``reset_core`` run
+   * - a bank's R1 base put out while R1 holds no drained word (release 1.6)
+     - testbench ``drain`` run
+   * - a drain slot's sum taken over bank s alone (release 1.6)
+     - testbench ``checksum`` run
 
 Release 1.1's configuration adds the count taken from the drain's saturation
 flag, caught by the ``saturation`` run. The grade's configuration carries all
@@ -896,3 +907,31 @@ in stages of release 1.3 that release 1.4 takes as they are. Release 1.5's
 carries release 1.3's eight and the stage gate opened by the wrong valid bit.
 Because its power patch rewrites the lines that the forwarding and drain-sum
 faults change, those two are planted in the power patch itself.
+
+Release 1.6's configuration carries its own five and release 1.5's nine,
+built on its own sources and placement. The bank patch moves the drain sums
+into the drain slots, so the drain-sum fault is planted in the bank patch
+(``drain_sum_after_shift_bank16.patch``). The forwarding and stage gate faults
+stay in the power patch, whose lines the bank patch leaves as they are. The
+spare-cell fault leaves 131 of release 1.6's 132 groups. A ``--release`` run
+takes every check, so the three faults planted only at a release have not yet
+been run by sign-off itself. Each was planted by hand on a copy of the project
+and its build, with the fault's own build and command, and each was caught.
+
+One fault of the sixteen banks stays out of the configuration, because the
+locked bench passes all 12 runs on it. A queue that decides its room from the
+occupancy register alone, without the pop of the same cycle
+(``bank16_queue_room_without_pop.patch``), refuses grants that it has the
+entries for. Every drained word stays exact, so only the workload changes, and
+it falls from 0.789 to 0.733, above the bench's own bound of 0.55. We catch it
+with these checks:
+
+* The extra bench fails every run, since a queue must never refuse both grants
+  (52, 30 and 17 cycles in ``queues``, ``drain_start`` and ``hits``).
+* The model check (``make bank16-model``) finds the bench 597 cycles behind
+  the cycle model over three passes.
+* Sign-off's goal on the bench's throughput fails (0.7331 against 0.75), but
+  that goal is not an item of the bench.
+
+The transaction compare passes on it, because every drain beat and response
+is the same.

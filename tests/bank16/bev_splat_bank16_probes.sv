@@ -5,7 +5,7 @@
 // A queue is full when it has no room for a second entry, and a beat slot then asks it
 // for two. The first grant needs room for one entry, which a queue always has after
 // reset, because it counts the pop of the cycle a cycle late and so never holds more
-// than three of its four entries. Refusals of the first grant are counted all the same.
+// than three of its four entries. A queue that refuses both grants fails any run.
 module bev_bank16_queue_probe (
   input logic        clk,
   input logic        reset_n,
@@ -50,6 +50,8 @@ module bev_bank16_queue_probe (
     $display("COVER queues with both grants refused: %0d cycles", both_refused);
     if (missing)
       $error("COVER FAIL: a queue was not full, or not reset while full, in run %s", test_name);
+    if (both_refused != 0)
+      $error("BENCH FAIL: a queue refused both grants in %0d cycles of run %s", both_refused, test_name);
   end
 
 endmodule
