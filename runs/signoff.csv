@@ -28,19 +28,19 @@ bev_splat_1200,synth_cells,58060
 bev_splat_1200,timed_endpoints,58816
 bev_splat_1200,wire_length_um,509786
 bev_splat_bank16,bench_lane_throughput,0.789
-bev_splat_bank16,cell_area_um2,13591.6
+bev_splat_bank16,cell_area_um2,13405.9
 bev_splat_bank16,core_area_um2,35558.3
 bev_splat_bank16,die_area_um2,36428.1
 bev_splat_bank16,excepted_endpoints,4
 bev_splat_bank16,exceptions,4
-bev_splat_bank16,hold_slack_ns,0.00753
+bev_splat_bank16,hold_slack_ns,0.007082
 bev_splat_bank16,max_delays_ns,0.4
 bev_splat_bank16,period_ns,0.94118
-bev_splat_bank16,power_mw,100.681
-bev_splat_bank16,setup_slack_ns,0.031905
+bev_splat_bank16,power_mw,100.313
+bev_splat_bank16,setup_slack_ns,0.034569
 bev_splat_bank16,synth_cells,71102
 bev_splat_bank16,timed_endpoints,73866
-bev_splat_bank16,wire_length_um,641396
+bev_splat_bank16,wire_length_um,639371
 bev_splat_compact,bench_lane_throughput,0.6291
 bev_splat_compact,cell_area_um2,10973.4
 bev_splat_compact,core_area_um2,21757
