@@ -616,7 +616,8 @@ faults were shown, and five smaller items were taken into the plan.
      - The hand-off views of release 1.6 name the hard macro
        ``bev_splat_bank16``, while the RTL top stays ``bev_splat`` for the
        locked bench.
-     - the views of release 1.6, written at its release (not yet)
+     - ``make bank16-view-names`` on the views of run 52, and ``make
+       bank16-view-names-fail`` on a LEF that keeps ``bev_splat``
    * - D6
      - One grant per bank gives 0.468, a loss of 41%, not more than half.
      - minor

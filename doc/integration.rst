@@ -10,8 +10,10 @@ The measured figures below (clock insertion, hold at the ports, supply drop)
 are those of release 1.0, run 27 (*Release 1.0*), whose layout is the same
 as that of run 22 (*Sign-off at eight lanes*). Those of release 1.2 are given
 in its own section and come from runs 30 and 31, which agree. Those of
-release 1.3 come from run 33 (*Release 1.3: the compact outline*), and those of
-release 1.4 from run 35 (*Release 1.4: bus errors as a metal-only ECO*).
+release 1.3 come from run 33 (*Release 1.3: the compact outline*), those of
+release 1.4 from run 35 (*Release 1.4: bus errors as a metal-only ECO*), and
+those of release 1.6 from runs 52 and 53 (*Release 1.6: hold buffers, closure
+and release*).
 
 Release 1.1
 -----------
@@ -394,6 +396,104 @@ reference registers (run 46, not one of the project's checks) read 16.3 to
 19.6 ps more slack in the view than in the layout at every AXI4-Lite input of
 these releases, and every ``up_`` and ``dr_`` input within 0.2 ps of the table.
 The 26 ps margin covers both.
+
+Release 1.6
+-----------
+
+Release 1.6 is the hard macro ``bev_splat_bank16``. Its function is release
+1.5's at every port, with the tile held in sixteen banks of
+``fakeregfile_64x64`` (*Hornachos-BEV splat unit*, section Sixteen banks), so
+drivers and test programs of release 1.5 serve it unchanged. Only the rate at
+which ``up_ready`` takes beats differs (*Interface of bev_splat*). After a core
+reset the tile is cleared over 128 cycles, as in release 1.5. Its views name the
+macro ``bev_splat_bank16`` (LEF MACRO, Liberty cell and library, GDS top cell,
+netlist module and SPEF design), so that one library can hold it beside
+``bev_splat``. The RTL top inside it, and the instance names in its netlist,
+are those of ``bev_splat``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - die, 2:1, long edge south
+     - 213.732 x 106.920 um = 22,852 um2
+     - 269.838 x 135.000 um = 36,428 um2
+   * - pins
+     - 583 on the south edge over 203.7 um
+     - the same names, layers, widths and order, over 263.7 um
+   * - workload throughput, contributions per lane per cycle
+     - 0.629
+     - 0.789
+   * - power of one copy on the workload (estimate)
+     - 60.0 mW, 32 mW of it in 8 SRAMs
+     - 100.3 mW, 64 mW of it in 16 SRAMs
+   * - both copies of the NPU
+     - 119.9 mW
+     - 200.6 mW
+   * - static drop on ``VDD`` and ``VSS`` (estimate)
+     - 2.44%, 2.39%
+     - 2.58%, 2.44%
+   * - supply bumps of 16 um on a 50 um pitch
+     - 7 ``VDD`` and 7 ``VSS``
+     - 11 ``VDD`` and 11 ``VSS``
+   * - mean clock insertion at the registers, ``clk`` at SS and FF
+     - 297.1 and 178.5 ps
+     - 331.7 and 208.0 ps
+   * - port skew, ``clk`` at SS
+     - 16.3 ps
+     - 28.5 ps
+   * - setup and hold slack, worst
+     - +45.3 ps, +7.6 ps
+     - +34.6 ps, +7.1 ps
+   * - views
+     - ``views/1.5``
+     - ``views/1.6``
+
+The drop holds only with a bump over each of the 22 positions in
+``signoff/bev_splat_bank16.power.toml`` (two rows, centred at y = 55.9 and
+105.9 um), moved with each copy's origin, each joined through V9 to every strap of its rail under the
+pad. The SRAMs are counted at 4 mW each, as for the earlier releases.
+
+The pins keep release 1.5's layers, widths and offsets from the track grid
+(M5 pins 12 nm past a multiple of 48 nm, M7 pins 16 nm past a multiple of
+64 nm), and ``make bank16-view-names`` holds the LEF's pins and their order
+to release 1.5's. The outline and the pin places are new, so the NPU's
+floorplan and its wiring to the neighbours must be redrawn for release 1.6 in
+the same order, along 263.7 um of edge rather than 203.7 um. Both copies are
+placed in orientation N for the reasons given in Placement of the two copies,
+with the mirror line of an FN copy at x = 134.919 um. The LEF obstructs every
+layer over the whole outline and asks for no halo. Its spare cells stand in
+132 groups of release 1.3's kind, all 1,188 free
+(``views/1.6/bev_splat_bank16_spares.txt``).
+
+The Liberty views count input hold and setup from sign-off's budget origin, as
+release 1.5.1's do. They raise the input hold arcs by 15.28 ps (``clk``) and
+12.13 ps (``axi_clk``) at FF, and the input setup arcs by 26.29 and 21.15 ps at
+SS. Against sign-off (run 53):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View against sign-off, worst slack at each port group
+     - Inputs, ``up_``, ``dr_`` and AXI4-Lite
+     - Outputs
+   * - SS, setup
+     - +0.2, +0.1 and -0.5 ps
+     - -21.5 to -26.7 ps
+   * - FF, hold
+     - -0.3, -0.2 and -0.0 ps
+     - -12.4 to -15.2 ps
+   * - SS and FF with the writer's own input arcs (``make bank16-kind-view-check``)
+     - setup +20.6 to +26.5 ps, hold +12.1 to +15.1 ps
+     - as above
+
+The figures come from ``make bank16-view-setup-compare`` and ``make
+bank16-view-hold-compare``, and a positive figure means that the view reads
+more slack than sign-off.
+
+Neither view of release 1.6 needs a margin at the ports.
 
 Hand-off views
 --------------

@@ -815,42 +815,121 @@ Open:
 * Releases 1.0 to 1.4 keep their views. Input setup is read from their SS
   views with 26 ps of margin and input hold from their FF views with 15 ps.
 
-Release 1.6, in development
----------------------------
+Release 1.6
+-----------
 
 Release 1.6 holds the tile in sixteen banks, each on one
 ``fakeregfile_64x64``, behind every port, register and result of release 1.5,
 and takes more beats per cycle (*Hornachos-BEV splat unit*, section Sixteen
-banks). Its RTL is ``bank16/rtl.patch`` on release 1.5's sources, and its
-configuration is ``signoff/bev_splat_bank16.toml``. The RTL (commit 455e4cf)
-and the outline (``bank16/outline.tcl``) are frozen. Its first full pass,
-run 49 on commit 5659869, gives ``SIGNOFF PASS``.
+banks). Its RTL is ``bank16/rtl.patch`` on release 1.5's sources, frozen at
+commit 455e4cf, and its configuration is ``signoff/bev_splat_bank16.toml``.
+It is laid out on its own frozen outline (``bank16/outline.tcl``) with the
+clock tree aiming every SRAM clock pin 50 ps at SS ahead of the registers that
+drive it (*Release 1.6: hold buffers, closure and release*). Its hand-off views
+in ``views/1.6`` name the hard macro ``bev_splat_bank16``. Run 53 on commit
+cd15bc6, final DEF sha256 beginning bd2ec43e, gives ``SIGNOFF PASS`` with
+``--release``.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - Run 49
+     - Specification
+     - Measured (runs 52 and 53)
+     - Judged by
    * - setup at SS, 941.18 ps
-     - +31.9 ps
+     - no negative slack
+     - +34.6 ps
+     - sign-off ``slack``
    * - hold at SS and FF
-     - +7.5 ps
-   * - static drop, VDD and VSS (estimate)
-     - 2.57%, 2.59%
-   * - workload throughput, at least 0.75
-     - 0.789
-   * - die, 2:1
+     - no negative slack
+     - +7.1 ps
+     - sign-off ``slack``
+   * - die, 2:1, long edge south
+     - at most 36,430 um2 (locked goal)
      - 269.838 x 135.000 um = 36,428 um2
-   * - starting utilization, 46%
+     - sign-off ``goals``
+   * - starting utilization
+     - 46%, band 45 to 47%
      - 45.94%
+     - own floorplan check
+   * - workload throughput
+     - at least 0.75 (locked goal)
+     - 0.789
+     - sign-off ``goals``
+   * - static drop, VDD and VSS (estimate)
+     - at most 3% each
+     - 2.58%, 2.44%
+     - sign-off ``ir``
+   * - SLVT share
+     - at most 28% of cells
+     - 3.0%
+     - own check
+   * - global-route overflow, pin order
+     - 0, unchanged
+     - 0, 583 pins in release 1.5's order
+     - own check
    * - power on the workload (estimate)
-     - 100.7 mW, 66.2 mW of it in the sixteen SRAMs
+     - none
+     - 100.3 mW, 66.2 mW of it in the sixteen SRAMs
+     - sign-off ``power``
+   * - hold buffers
+     - none
+     - 2,384 (560 at the SRAM inputs), against 4,512 in run 49
+     - own check ``report-hold-buffers``
+   * - macro name in every view
+     - ``bev_splat_bank16``
+     - the same in LEF, both Liberty views, GDS, netlist and both SPEF files
+     - own check ``make bank16-view-names``
+   * - LEF pins and their order
+     - release 1.5's
+     - 585 pins as in release 1.5's LEF, 583 on the south edge in its order
+     - own check ``make bank16-view-names``
+   * - SS view against sign-off, setup at every input group
+     - within 2 ps or pessimistic
+     - +0.2, +0.1 and -0.5 ps at the ``up_``, ``dr_`` and AXI4-Lite inputs
+     - own check ``make bank16-view-setup-compare``
+   * - FF view against sign-off, hold at every input group
+     - within 2 ps or pessimistic
+     - -0.3, -0.2 and -0.0 ps at the same groups
+     - own check ``make bank16-view-hold-compare``
+   * - both compares fail on views with the writer's arcs
+     - each caught
+     - hold +12.1 to +15.1 ps, setup +20.6 to +26.5 ps at the three input groups
+     - own check ``make bank16-kind-view-check``
+   * - planted faults
+     - each caught
+     - 14 of 14
+     - sign-off ``faults`` at a release
    * - coverage, mutants with the locked bench alone
+     - 90%; 85% and 70%
      - 100%, 99.4%; 96.7%, 90%
+     - sign-off ``coverage``, ``mutants``
+   * - sign-off, release run
+     - pass
+     - ``SIGNOFF PASS``, 31 passed, faults 14 of 14, record 16 of 16, goals 2 of 2
+     - ``signoff run signoff/bev_splat_bank16.toml --release``
 
-The release follows once the die area has joined the locked limits. It will
-add the hand-off views, which name the hard macro ``bev_splat_bank16``,
-planted faults and a ``--release`` run.
+Closed: the die area joined the locked limits and is met, the views name the
+hard macro ``bev_splat_bank16`` and are held to a name check that fails on the
+old name, the faults of the sixteen banks are planted, and the hold buffers at
+the SRAM inputs fell from 1,551 to 560 with setup and hold still met.
+
+Open:
+
+* Six of the sixteen SRAMs still carry 59 to 64 hold buffers on their write
+  data, five of them because their clock pins come out less than 10 ps ahead
+  of their drivers at FF after the repairs. The feeds from upper tree levels
+  raised the port registers' skew at SS from 16.3 to 28.5 ps (sign-off's
+  limit 47.1 ps) and the clock skew from 41.4 to 47.3 ps.
+* The accumulate loops of banks 8, 14 and 15 are now among the five worst
+  setup paths (+36.2 to +37.7 ps), with their R2 registers clocked 31 to 37 ps
+  before their R1 registers.
+* A queue holds at most three of its four entries, R1's base keeps a wider
+  gate than it needs, and the drain slots stand at the south (*Hornachos-BEV
+  splat unit*, section RTL freeze).
+* The output arcs of the views are the writer's, so the outputs read less
+  slack than sign-off, as in release 1.5.1.
 
 Planted faults
 --------------
@@ -909,14 +988,11 @@ Because its power patch rewrites the lines that the forwarding and drain-sum
 faults change, those two are planted in the power patch itself.
 
 Release 1.6's configuration carries its own five and release 1.5's nine,
-built on its own sources and placement. The bank patch moves the drain sums
+built on its own sources and placement, and run 53 caught all fourteen. The bank patch moves the drain sums
 into the drain slots, so the drain-sum fault is planted in the bank patch
 (``drain_sum_after_shift_bank16.patch``). The forwarding and stage gate faults
 stay in the power patch, whose lines the bank patch leaves as they are. The
-spare-cell fault leaves 131 of release 1.6's 132 groups. A ``--release`` run
-takes every check, so the three faults planted only at a release have not yet
-been run by sign-off itself. Each was planted by hand on a copy of the project
-and its build, with the fault's own build and command, and each was caught.
+spare-cell fault leaves 131 of release 1.6's 132 groups.
 
 One fault of the sixteen banks stays out of the configuration, because the
 locked bench passes all 12 runs on it. A queue that decides its room from the

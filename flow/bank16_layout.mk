@@ -64,7 +64,7 @@ BANK16_MAKE = $(BANK16_SYNTH_MAKE) LAYOUT_DIR=$(BANK16_LAYOUT) $(BANK16_STAGES) 
 
 .PHONY: bank16-outline-freeze bank16-floorplan bank16-place bank16-groute bank16-final bank16-floorplan-check bank16-checks \
   bank16-extract bank16-power-sources bank16-early bank16-drop-placed bank16-timing-list-placed \
-  bank16-pictures bank16-hold-trace bank16-worst-paths
+  bank16-pictures bank16-release-picture bank16-hold-trace bank16-worst-paths
 
 # STAGES
 bank16-floorplan: bank16-synth
@@ -184,6 +184,11 @@ bank16-pictures: bank16-final
 	convert $(BANK16_LAYOUT)/10_groute_congestion.png -resize 1100x -strip -colors 64 PNG8:runs/images/bank16-1.6-congestion.png
 	convert $(BANK16_LAYOUT)/final.png -resize 1100x -strip -colors 64 PNG8:runs/images/bank16-1.6.png
 	@ls -l runs/images/bank16-1.6*.png
+
+# The release layout's picture for its run record; the pictures above are those of run 49.
+bank16-release-picture: bank16-final
+	convert $(BANK16_LAYOUT)/final.png -resize 1100x -strip -colors 64 PNG8:runs/images/bank16-1.6-release.png
+	@ls -l runs/images/bank16-1.6-release.png
 
 # HAND-OFF VIEWS
 # The views name the hard macro bev_splat_bank16, so that one library can hold it beside

@@ -519,3 +519,33 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 13,592
      - 25-sixteen-banks
+   * - 51
+     - release 1.6 with the SRAM clock pins aimed 50 ps ahead of their drivers (``SRAM_CLOCK_LEAD``), in a folder of its own
+     - sign-off slack, clocks, electrical, power and ir
+     - +34.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 13,406
+     - 26-release-1.6
+   * - 52
+     - run 51's layout rebuilt in the release folder, views under ``bev_splat_bank16``, ``--record``
+     - SIGNOFF PASS
+     - +34.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 13,406
+     - 26-release-1.6
+   * - 53
+     - run 52 with ``--release``: die goal, fourteen faults, committed views
+     - SIGNOFF PASS, release
+     - +34.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 13,406
+     - 26-release-1.6

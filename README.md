@@ -10,44 +10,41 @@ sums. The block is one flat ASAP7 macro with eight `fakeregfile_128x64` SRAMs,
 closed at 1.0625 GHz at SS with 5% OCV. Later releases add a count of clipped
 bytes, a 1.2 GHz grade, a smaller outline with spare cells, by a
 metal-only ECO bus errors and a revision register, and a lower-power revision
-with release 1.4's function. Release 1.6, in development, holds the tile in
-sixteen `fakeregfile_64x64` banks and takes 0.789 contributions per lane per
-cycle on the workload; its RTL and outline are frozen and its first full pass
-signs off.
+with release 1.4's function. Release 1.6 holds the tile in sixteen
+`fakeregfile_64x64` banks, takes 0.789 contributions per lane per cycle on the
+workload, and is delivered as the hard macro `bev_splat_bank16`.
 
 ![Routed layout of release 1.0, run 27](runs/images/layout.png)
 
 ## Targets and results
 
 Each column gives the sign-off figures of the release run named in its
-heading. The specification's limit is in the first column. Release 1.6's
-column is its first full pass, before its release.
+heading. The specification's limit is in the first column.
 
-| Target | 1.0 (run 27) | 1.1 (run 29) | 1.2 (run 31) | 1.3 (run 34) | 1.4 (run 36) | 1.5 (run 44) | 1.6 (run 49) |
+| Target | 1.0 (run 27) | 1.1 (run 29) | 1.2 (run 31) | 1.3 (run 34) | 1.4 (run 36) | 1.5 (run 44) | 1.6 (run 53) |
 |---|---|---|---|---|---|---|---|
-| setup slack at SS, 0.63 V, 100 C, 5% OCV, core period 941.18 ps (1.2: 833.33 ps) | +41.7 ps | +39.5 ps | +30.3 ps | +41.6 ps | +41.6 ps | +45.3 ps | +31.9 ps |
-| hold slack at SS and FF, none negative | +8.6 ps | +6.6 ps | +7.5 ps | +7.3 ps | +7.3 ps | +7.6 ps | +7.5 ps |
-| SLVT share, at most 28% of cells | 3.9% | 3.9% | 5.9% | 2.6% | 2.6% | 3.6% | 3.5% |
-| static drop per rail, at most 3% (estimate) | VDD 2.08%, VSS 2.12% | VDD 2.08%, VSS 2.12% | VDD 2.37%, VSS 2.41% | VDD 2.61%, VSS 2.54% | VDD 2.61%, VSS 2.54% | VDD 2.44%, VSS 2.39% | VDD 2.57%, VSS 2.59% |
+| setup slack at SS, 0.63 V, 100 C, 5% OCV, core period 941.18 ps (1.2: 833.33 ps) | +41.7 ps | +39.5 ps | +30.3 ps | +41.6 ps | +41.6 ps | +45.3 ps | +34.6 ps |
+| hold slack at SS and FF, none negative | +8.6 ps | +6.6 ps | +7.5 ps | +7.3 ps | +7.3 ps | +7.6 ps | +7.1 ps |
+| SLVT share, at most 28% of cells | 3.9% | 3.9% | 5.9% | 2.6% | 2.6% | 3.6% | 3.0% |
+| static drop per rail, at most 3% (estimate) | VDD 2.08%, VSS 2.12% | VDD 2.08%, VSS 2.12% | VDD 2.37%, VSS 2.41% | VDD 2.61%, VSS 2.54% | VDD 2.61%, VSS 2.54% | VDD 2.44%, VSS 2.39% | VDD 2.58%, VSS 2.44% |
 | global-route overflow 0, pin order unchanged | 0, 583 pins in order | 0, pin order kept | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order | 0, 583 pins in order |
 | sustained throughput, at least 0.55 per lane per cycle, bit-exact | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 | 0.629 | 0.789 (goal 0.75) |
-| clock-pin slew, at most 60 ps at TT, every corner and mode | - | - | 28.9 ps | 28.7 ps | 28.7 ps | 34.1 ps | 33.4 ps |
-| die area, at most 27,700 um2 (1.3 to 1.5: 23,500 um2), 2:1 | 27,697 um2 | 27,697 um2, kept | 27,697 um2, kept | 22,852 um2 | 22,852 um2, kept | 22,852 um2, kept | 36,428 um2, no goal yet |
+| clock-pin slew, at most 60 ps at TT, every corner and mode | - | - | 28.9 ps | 28.7 ps | 28.7 ps | 34.1 ps | 32.8 ps |
+| die area, at most 27,700 um2 (1.3 to 1.5: 23,500 um2), 2:1 | 27,697 um2 | 27,697 um2, kept | 27,697 um2, kept | 22,852 um2 | 22,852 um2, kept | 22,852 um2, kept | 36,428 um2 (goal 36,430) |
 | starting utilization, 46% (1.3: 57.0 to 58.0%, 1.5: 56.0 to 57.0%) | 45.99% | - | 46.60% (ceiling 46.7%) | 57.49% | - | 56.51% | 45.94% |
-| power on the workload (estimate; 1.5: logic at most 27.0 mW) | 64.8 mW | 64.9 mW | 73.6 mW | 65.0 mW | 65.0 mW | 59.97 mW, logic 26.81 mW (goal 27.0) | 100.7 mW |
+| power on the workload (estimate; 1.5: logic at most 27.0 mW) | 64.8 mW | 64.9 mW | 73.6 mW | 65.0 mW | 65.0 mW | 59.97 mW, logic 26.81 mW (goal 27.0) | 100.3 mW |
 | cells added, removed and moved by an ECO, and nets rerouted | - | 1,566, 158, 0 and 3,108 (goals 2,300, 400, 0 and 4,600) | - | - | 0, 0, 0 and 97 (goal 142) |- | - |
 | masks changed against release 1.3 | - | - | - | - | 13 (M1 to M7, V1 to V6) |- | - |
 | spare cells | - | - | - | 83 groups, 747 cells, largest distance 11.59 um | 40 gates and 2 flops used, 705 cells left | 83 groups, 747 cells | 132 groups, 1,188 cells, largest distance 11.37 um |
 | coverage 90%, mutants 85% of all and 70% of control | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | passed | passed | 100%, 99.4%; 96.7%, 95% (93.3%, 85% at a release) | 100%, 99.4%; 96.7%, 90% |
-| planted faults, each caught | 6 of 6 | 1 of 1 | 7 of 7 | 8 of 8 | 8 of 8 | 9 of 9 | none yet |
+| planted faults, each caught | 6 of 6 | 1 of 1 | 7 of 7 | 8 of 8 | 8 of 8 | 9 of 9 | 14 of 14 |
 
 A dash marks a target that the release does not have or whose figure its
 release run did not record. Drop and power are estimates, because they rest
 on the kit's typical-only SRAM view and an assumed 4 mW per SRAM (4.52 mW in
 release 1.2). Runs 34, 36 and 45 repeat the development runs 33, 35 and 44
 from a fresh clone with the same final DEF and figures. Every figure comes from
-the commit of its release in the table below, release 1.6's from commit
-5659869. The last of these runs, run 45 on
+the commit of its release in the table below. The last of these runs, run 45 on
 a fresh clone of commit 2d79973, rebuilt releases 1.0 to 1.4 to their earlier
 final DEFs and gave `SIGNOFF PASS` for all six releases.
 
@@ -62,7 +59,7 @@ final DEFs and gave `SIGNOFF PASS` for all six releases.
 | 1.4 | bus errors and REVISION, metal-only ECO on 1.3 | `signoff/bev_splat_compact_eco.toml` | 36 | 1d77cc3 | signed off |
 | 1.5 | 1.4's function at lower power, laid out anew on 1.3's outline | `signoff/bev_splat_lowpower.toml` | 45 | 2d79973 | signed off |
 | 1.5.1 | 1.5 with SS views that count input setup as sign-off does; same final DEF | `signoff/bev_splat_lowpower.toml` | 46 | 19084a3 | signed off |
-| 1.6 | sixteen banks of 64-word register files, 0.789 per lane per cycle | `signoff/bev_splat_bank16.toml` | 49 | 5659869 | RTL and outline frozen, first full pass signs off; views and release to follow |
+| 1.6 | sixteen banks of 64-word register files, 0.789 per lane per cycle, hard macro `bev_splat_bank16` | `signoff/bev_splat_bank16.toml` | 53 | cd15bc6 | signed off |
 
 How each release is built, its full table of targets and what it closed and
 left open are in *Releases of bev_splat* ([doc/releases.rst](doc/releases.rst)).
@@ -73,22 +70,27 @@ described in *Integration notes for bev_splat*
 
 ## What is open
 
-Releases 1.0 to 1.5.1 pass sign-off, at a release too, and their hand-off
+Releases 1.0 to 1.6 pass sign-off, at a release too, and their hand-off
 views are held to the committed ones. The RTL is frozen at eight lanes at
 commit c4bed36, and an RTL or outline change needs a reason from a report, a
 review or a failing test. Release 1.6's RTL (`bank16/rtl.patch` at commit
-455e4cf) and outline (`bank16/outline.tcl`) are frozen, and its first full
-pass gives `SIGNOFF PASS`. These points remain open:
+455e4cf) and outline (`bank16/outline.tcl`) are frozen. These points remain
+open:
 
-* Release 1.6 has no hand-off views yet (they will name the hard macro
-  `bev_splat_bank16`), no planted faults in its configuration, and no die-area
-  goal among its locked limits, which the frozen outline will set. It has not
-  been run with `--release`.
 * In release 1.6 a queue holds at most three of its four entries, R1's base
   keeps a wider gate than it needs, and the drain slots' registers stand at
   the south, 150 um from the upper banks (plan, section RTL freeze). Its
-  crossbar reaches 107% of a gcell's capacity with no overflow, and hold
-  repair adds 4,512 buffers against release 1.5's 2,236.
+  crossbar reaches 107% of a gcell's capacity with no overflow.
+* Release 1.6's SRAM clock pins are aimed 50 ps at SS ahead of the registers
+  that drive them, which took its hold buffers from 4,512 to 2,384 (run 52).
+  Six of the sixteen macros still carry 59 to 64 hold buffers on their write
+  data, five of them because they stand less than 10 ps ahead at FF after the
+  repairs. The long feeds raised the port registers' skew from 16.3 to
+  28.5 ps (limit 47.1 ps).
+* Release 1.6's planted fault of a queue that counts its room without the
+  pop passes the locked bench, which only loses throughput (0.733, above the
+  bench's 0.55), so it stays out of the configuration. The extra bench, the
+  model check and sign-off's throughput goal catch it.
 * Release 1.6's transaction monitor declares the block's ports again, as
   release 1.5's lockstep checker does, because a module bound into the design
   needs ports of its own. Its extra bench declares them again as the locked
@@ -163,7 +165,7 @@ inputs changes.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run, release 1.4's patched bench under its own configuration, and release 1.5's bench (lock, design, bench with the extra lockstep bench), its lockstep compare with release 1.4's RTL, and its flow through placement with the floorplan, spare-cell and scan check and the early sign-off run, and release 1.6's bench (lock, design, bench), model check, transaction compare with its planted fault, extra bench, and flow through placement with its checks and early sign-off run |
-| `make signoff` | for releases 1.0 to 1.6, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views (release 1.6 without them) and the whole sign-off |
+| `make signoff` | for releases 1.0 to 1.6, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off, and for release 1.6 the views' name check and their setup and hold compares |
 | `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
 | `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 to 1.4 into `build/eco/views`, `build/grade/views`, `build/compact/views` and `build/compact_eco/views` |
@@ -189,6 +191,10 @@ inputs changes.
 | `make bank16-final`, `make bank16-checks`, `make bank16-signoff` | release 1.6: the patched sources, synthesis and layout, its own checks (release 1.5's, the floorplan check on the final DEF), and its sign-off |
 | `make bank16-sim`, `make bank16-model`, `make bank16-txn`, `make bank16-txn-plant`, `make bank16-extra` | release 1.6's locked bench on its RTL; the cycle model on the bench's beats; every drain beat and AXI response compared with release 1.5's RTL, and that compare seen to fail on a planted change that the bench passes; the extra bench for the sixteen banks |
 | `make bank16-timing-list-placed`, `make bank16-drop-placed`, `make bank16-outline-freeze`, `make bank16-pictures` | release 1.6's placed timing by class; the drop estimate of the placed floorplan; its frozen rows and sites; the run record's pictures |
+| `make bank16-handoff`, `make bank16-handoff-update` | release 1.6's views under the macro name `bev_splat_bank16` in `build/bank16/views`, and the committed ones in `views/1.6` renewed from them |
+| `make bank16-view-names`, `make bank16-view-names-fail` | the macro name in all seven views and the LEF's pins and order against release 1.5's; the same check seen to fail on a LEF with the old name and on one with two pins swapped |
+| `make bank16-view-setup-compare`, `make bank16-view-hold-compare`, `make bank16-kind-view-check` | release 1.6's SS and FF views against its sign-off run at every port group (at most 2 ps kinder); both compares seen to fail on views with the writer's own input arcs |
+| `make bank16-hold-trace`, `make bank16-worst-paths` | release 1.6's hold buffers by class at the clock tree stage and after routing, with the clock arrivals at both ends; its five worst setup paths with their ends' positions and routed wire |
 
 ## Repository
 
@@ -206,7 +212,7 @@ inputs changes.
 | `tools/` | which tool runs each step, with versions and settings (`tools/README.rst`) |
 | `doc/` | the plan, the interface, the integration notes, the design review and the release notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed hand-off LEF and Liberty views, with those of releases 1.1 to 1.5 in `views/1.1` to `views/1.5` |
+| `views/` | the committed hand-off LEF and Liberty views, with those of releases 1.1 to 1.6 in `views/1.1` to `views/1.6` |
 | `eco/` | the patches of releases 1.1 and 1.4, the description of release 1.1's patched design, and release 1.4's logic in spare gates |
 | `grade/` | the description of the 1.2 GHz grade |
 | `compact/` | the description and frozen outline of the compact release 1.3 |
