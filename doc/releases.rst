@@ -909,6 +909,10 @@ cd15bc6, final DEF sha256 beginning bd2ec43e, gives ``SIGNOFF PASS`` with
      - pass
      - ``SIGNOFF PASS``, 31 passed, faults 14 of 14, record 16 of 16, goals 2 of 2
      - ``signoff run signoff/bev_splat_bank16.toml --release``
+   * - every release from a fresh clone
+     - releases 1.0 to 1.6 rebuilt and signed off
+     - every final DEF byte for byte, ``SIGNOFF PASS`` at all seven levels (run 54, 168.5 minutes on 15 cores)
+     - ``make signoff`` on a fresh clone of commit cd15bc6
 
 Closed: the die area joined the locked limits and is met, the views name the
 hard macro ``bev_splat_bank16`` and are held to a name check that fails on the

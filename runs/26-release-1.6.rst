@@ -286,6 +286,52 @@ Both compares passed (``check_view_hold.py``, at most 2.0 ps kinder), and the ki
 bank16-view-hold-compare``, and a positive figure means that the view reads
 more slack than sign-off.
 
+Every release from a fresh clone
+--------------------------------
+
+Run 54 is ``make signoff`` on a fresh clone of commit cd15bc6 with an empty
+``build/`` and an empty HOME, on 15 cores, with the layout and router at 4
+threads. It took 168.5 minutes, and CI ran beside it for its first 18. Every
+level was laid out from its sources, checked by the project's own checks, given
+its views and run through the whole sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Final DEF, sha256 begins
+     - Sign-off
+   * - 1.0
+     - b1922fbe
+     - ``SIGNOFF PASS bev_splat: 31 passed``
+   * - 1.1
+     - d4aa6642
+     - ``SIGNOFF PASS bev_splat_saturation: 32 passed``
+   * - 1.2
+     - 77560869
+     - ``SIGNOFF PASS bev_splat_1200: 32 passed``
+   * - 1.3
+     - 5fc9e418
+     - ``SIGNOFF PASS bev_splat_compact: 32 passed``
+   * - 1.4
+     - 1e610132
+     - ``SIGNOFF PASS bev_splat_compact_eco: 32 passed``
+   * - 1.5
+     - 5036726a
+     - ``SIGNOFF PASS bev_splat_lowpower: 32 passed``
+   * - 1.6
+     - bd2ec43e
+     - ``SIGNOFF PASS bev_splat_bank16: 31 passed``
+
+Each DEF equals the one of its release byte for byte, so the shared changes
+of this work (the floorplan stages' shared area sums, the clock tree stage's
+SRAM lead, the views' macro name and the shared register-file model) left
+releases 1.0 to 1.5 as they were. Each run's record check passed (16 or 17
+figures within 2% of ``runs/signoff.csv``), so the README's figures stand, and
+each run's rebuilt check held the committed views to the ones just built. The
+release 1.5 and 1.6 view compares and the release 1.6 name check passed, and
+``make signoff`` ended with status 0.
+
 What was not run
 ----------------
 

@@ -549,3 +549,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 13,406
      - 26-release-1.6
+   * - 54
+     - fresh clone of cd15bc6, ``make signoff`` for releases 1.0 to 1.6
+     - SIGNOFF PASS at all seven levels, every final DEF byte for byte
+     - +34.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 13,406
+     - 26-release-1.6

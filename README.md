@@ -44,9 +44,10 @@ release run did not record. Drop and power are estimates, because they rest
 on the kit's typical-only SRAM view and an assumed 4 mW per SRAM (4.52 mW in
 release 1.2). Runs 34, 36 and 45 repeat the development runs 33, 35 and 44
 from a fresh clone with the same final DEF and figures. Every figure comes from
-the commit of its release in the table below. The last of these runs, run 45 on
-a fresh clone of commit 2d79973, rebuilt releases 1.0 to 1.4 to their earlier
-final DEFs and gave `SIGNOFF PASS` for all six releases.
+the commit of its release in the table below. The last of these runs, run 54 (`make signoff`
+on a fresh clone of commit cd15bc6, 168.5 minutes on 15 cores), rebuilt
+releases 1.0 to 1.6 to their final DEFs byte for byte and gave `SIGNOFF PASS`
+for all seven, each within 2% of its recorded figures.
 
 ## Releases
 
