@@ -95,7 +95,10 @@ open:
 * Release 1.6's transaction monitor declares the block's ports again, as
   release 1.5's lockstep checker does, because a module bound into the design
   needs ports of its own. Its extra bench declares them again as the locked
-  bench does, and connects them with `.*`.
+  bench does, and connects them with `.*`. The hold-buffer trace and the
+  worst-path list repeat the library and constraint reading of the other
+  timing scripts, and two small procedures of the hold-buffer count
+  (`duplicates`).
 * The sizing recovery changed no cell on release 1.5's layout or on release
   1.6's (run 50), because the repair takes back a round that ends below its
   aim, and release 1.6's worst setup slack lies below it from the start.
