@@ -15,11 +15,6 @@ set_clock_uncertainty -setup 38 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 18 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 18 -from [get_clocks axi_clk] -to [get_clocks clk]
 
-# TEST MODE
-# Shift mode selects the SI input of every scan flop and holds every clock
-# gate open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -41,7 +36,10 @@ set axi [at_mean_arrival axi_clk]
 set scan_budget 4000
 
 # Core clock ports
-set core_in [get_ports -filter "direction == input" {up_* dr_* rst_n scan_in*}]
+# The tester changes scan_en on the scan clock, after the last shift and again after the
+# capture, so it is timed here like the other ports rather than held at 1. Its paths into
+# every scan flop's SE pin and every clock gate's test enable then get setup and hold.
+set core_in [get_ports -filter "direction == input" {up_* dr_* rst_n scan_in* scan_en}]
 set core_out [get_ports -filter "direction == output" {up_* dr_* scan_out*}]
 set_input_delay {*}$core -max $scan_budget $core_in
 set_input_delay {*}$core -min 0 $core_in
