@@ -17,8 +17,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M6 and M7 straps at 5.4 and 10.8 um brought the VSS drop from 3.00% to 2.15%,
-# mostly at the clock buffers between the SRAMs on the north edge.
+# M5, M6 and M7 straps at pitches of 5.4, 10.8 and 21.6 um carry the row rails up to the
+# M8 and M9 mesh.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
