@@ -198,17 +198,68 @@ $(EXTRACT_DIR)/parasitics/FF.spef: $(EXTRACT_DIR)/parasitics/SS.spef
 handoff-views:
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	rm -f $(HANDOFF_DIR)/bev_splat*
+	rm -rf $(VIEW_SDC_CHECKS)
 	for corner in ss ff; do \
 	  case $$corner in ss) spef=$(abspath $(HANDOFF_SPEF_SS));; ff) spef=$(abspath $(HANDOFF_SPEF_FF));; esac; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) LAYOUT_THREADS=4 \
 	  FUNC_SDC=$(abspath $(FUNC_SDC)) MACRO_LIB=$(abspath $(VIEW_MACRO_LIB)) VIEW_CORNER=$$corner \
 	  VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SPEF=$$spef VIEW_CELL=$(VIEW_CELL) $(grade_settings) \
+	  VIEW_CHECK_DIR=$(abspath $(VIEW_SDC_CHECKS)) \
 	  $(PNR) -log $(HANDOFF_LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
 	  || { tail -n 20 $(HANDOFF_LOGS)/views_$$corner.log; exit 1; }; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+	  FUNC_SDC=$(abspath $(FUNC_SDC)) MACRO_LIB=$(abspath $(VIEW_MACRO_LIB)) VIEW_CORNER=$$corner \
+	  VIEWS_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SPEF=$$spef VIEW_CELL=$(VIEW_CELL) $(grade_settings) \
+	  VIEW_CHECK_DIR=$(abspath $(VIEW_SDC_CHECKS)) \
+	  $(PNR) -log $(HANDOFF_LOGS)/view_sdc_$$corner.log flow/view_sdc.tcl > /dev/null \
+	  || { tail -n 20 $(HANDOFF_LOGS)/view_sdc_$$corner.log; exit 1; }; \
 	done
 	$(if $(VIEW_CELL),$(PYTHON) scripts/rename_gds_top.py $(HANDOFF_DIR)/$(VIEW_CELL).gds --from $(TOP) --to $(VIEW_CELL))
 	cp flow/pin_order.txt $(HANDOFF_DIR)/
+	$(call view_sdc_check,ss,$(HANDOFF_DIR)/$(VIEW_NAME)_ss.sdc,$(VIEW_SDC_CHECKS)/ss.txt)
+	$(call view_sdc_check,ff,$(HANDOFF_DIR)/$(VIEW_NAME)_ff.sdc,$(VIEW_SDC_CHECKS)/ff.txt)
 	ls -l $(HANDOFF_DIR)
+
+# STAND-ALONE SDC
+# Each corner's SDC is read in a plain session with the netlist and that corner's SPEF, and
+# every port delay must equal the one that sign-off's budget gives from the clock's edge at the
+# pins, which the views stage wrote beside it.
+VIEW_NAME = $(or $(VIEW_CELL),$(TOP))
+VIEW_SDC_CHECKS = $(HANDOFF_LOGS)/view_sdc
+
+# Use: $(call view_sdc_check,CORNER,SDC,REPORT)
+define view_sdc_check
+	@PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIB=$(abspath $(VIEW_MACRO_LIB)) VIEW_CORNER=$(1) VIEW_CELL=$(VIEW_NAME) \
+	  VIEW_NETLIST=$(abspath $(HANDOFF_DIR))/$(VIEW_NAME).v \
+	  VIEW_SPEF=$(abspath $(HANDOFF_DIR))/$(VIEW_NAME)$(if $(filter ff,$(1)),_ff).spef \
+	  VIEW_SDC=$(abspath $(2)) SIGNED_OFF_BUDGETS=$(abspath $(VIEW_SDC_CHECKS))/$(VIEW_NAME)_$(1)_budgets.tsv \
+	  REPORT=$(abspath $(3)) \
+	  $(PNR) -log $(basename $(3)).log scripts/check_view_sdc.tcl > /dev/null \
+	  || { tail -n 5 $(basename $(3)).log; exit 1; }
+	@cat $(3)
+endef
+
+# The check is seen to fail on the SDC that the views carried before, the functional one less
+# its driving cells, which sources the helper, and on the stand-alone one with its budgets
+# counted from the clock's edge at the pins.
+.PHONY: view-sdc-check-fail
+view-sdc-check-fail:
+	@bad=$(VIEW_SDC_CHECKS)/fail; mkdir -p $$bad; \
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $$bad/helper.sdc; \
+	sed -e 's|^set \([a-z_]*\)_arrival .*$$|set \1_arrival 0|' $(HANDOFF_DIR)/$(VIEW_NAME)_ss.sdc > $$bad/pin_edge.sdc; \
+	for case in helper:'cannot be read alone' pin_edge:'apart from sign-off'; do \
+	  name=$${case%%:*}; reason=$${case#*:}; \
+	  if $(MAKE) --no-print-directory view-sdc-check-one VIEW_SDC_ONE=$$bad/$$name.sdc \
+	    VIEW_SDC_ONE_REPORT=$$bad/$$name.txt > $$bad/$$name.out 2>&1; then \
+	    echo "view SDC check passed $$name.sdc, which it must fail"; exit 1; fi; \
+	  grep -q "$$reason" $$bad/$$name.out $$bad/$$name.log \
+	    || { echo "view SDC check failed $$name.sdc without saying '$$reason'"; tail -n 5 $$bad/$$name.out; exit 1; }; \
+	  echo "view SDC check fails $$name.sdc: $$(grep -h -m 1 'check_view_sdc:' $$bad/$$name.log | head -n 1)"; \
+	done
+
+.PHONY: view-sdc-check-one
+view-sdc-check-one:
+	$(call view_sdc_check,ss,$(VIEW_SDC_ONE),$(VIEW_SDC_ONE_REPORT))
 
 # COMMITTED VIEWS
 # The LEF and Liberty in views/ are the ones the integrator receives. After a
@@ -251,10 +302,11 @@ view-setup-compare:
 
 # FULL SIGN-OFF
 # Everything from the sources to GDS, the project's own checks of what the
-# sign-off command does not measure, the hand-off views, then the command
+# sign-off command does not measure, the hand-off views with the check of their SDC
+# (shown failing once on bad input), then the command
 # itself, for release 1.0, then for the ECO of release 1.1, the 1.2 GHz grade of release
-# 1.2, the compact outline of release 1.3, its metal-only ECO of release 1.4, and the
-# lower-power release 1.5, and the sixteen-bank release 1.6 without its views. Every step runs
+# 1.2, the compact outline of release 1.3, its metal-only ECO of release 1.4, the
+# lower-power release 1.5, and the sixteen-bank release 1.6. Every step runs
 # even when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = floorplan-check backend-checks xcheck scan-shift
 
@@ -262,7 +314,7 @@ signoff: views
 	@status=0; \
 	$(MAKE) final || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check $$check: FAILED"; status=1; }; done; \
-	{ $(MAKE) extract && $(MAKE) handoff-views; } || status=1; \
+	{ $(MAKE) extract && $(MAKE) handoff-views && $(MAKE) view-sdc-check-fail; } || status=1; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
