@@ -736,10 +736,10 @@ asynchronously, but both clocks must run while either reset is low.
      - After release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - the tile is cleared in 128 cycles, then ``up_ready`` rises
+     - the tile is cleared, and ``up_ready`` rises at the 130th ``clk`` edge after the reset ends
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - the AXI4-Lite slave answers from the first cycle
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise at the first ``axi_clk`` edge after the reset ends, so an access offered at once is taken at the second
 
 The two resets may be asserted and released in any order. At power-up both
 must be held low for their minimum times after both clocks run. While a
@@ -776,8 +776,20 @@ BUFx2_ASAP7_75t_R, and every output is loaded with 4 fF.
      - 4 ns
      - 4 ns
 
-Every output comes from a register through at most one gate, and every input
-reaches its first register through wire and buffers only.
+Every output comes from a register through at most one gate. Most inputs reach
+their first register through wire and buffers only, but these pass through
+logic first:
+
+* ``dr_ready``, which forms the drain FIFO's pop and head load, the enable of a
+  clock gate. It is the tightest input at setup.
+* ``up_valid``, which forms the take with ``up_ready``, ``up_mask``, which
+  forms the any-lane flag of error injection, and ``up_last``, which forms the
+  last-taken term of the ready register.
+* the AXI4-Lite valid, ready, address and strobe inputs, through the handshake
+  and the write decode.
+
+Sign-off times them within the budgets above, but their nets should be kept
+short at the boundary.
 
 Power supply
 ------------

@@ -190,7 +190,8 @@ Contributions
 
 A beat is taken at a rising edge of ``clk`` where ``up_valid`` and ``up_ready``
 are both high. Upstream must hold a beat stable while ``up_valid`` is high and
-``up_ready`` is low.
+``up_ready`` is low. ``up_valid`` may fall before the beat is taken, and a beat
+withdrawn that way is never taken.
 
 For every lane l whose mask bit is 1, the block computes four products, one per
 channel k:
@@ -227,9 +228,13 @@ was when the drain started. Saturation returns 127 or -128 when the rounded
 value is out of range. Every cell is cleared to zero as it is read, so the next
 pass starts from an empty tile.
 
-``dr_valid`` can be high in consecutive cycles, and with ``dr_ready`` held high a
-whole tile leaves in 128 consecutive cycles after the first beat. ``dr_ready``
-can fall in any cycle. No beat is lost or repeated, and a beat is held stable
+The first beat of a pass is offered (``dr_valid`` rises) at most 73 ``clk``
+edges after the edge that takes the pass's last beat, when no drain beat of
+the previous pass is still waiting. At six lanes the bound is 59 edges, and in
+release 1.6 it is 69 at eight lanes and 55 at six. ``dr_valid`` can be high
+in consecutive cycles, and with ``dr_ready`` held high a whole tile leaves in
+128 consecutive cycles after the first beat. ``dr_ready`` can fall in any
+cycle. No beat is lost or repeated, and a beat is held stable
 while ``dr_valid`` is high and ``dr_ready`` is low.
 
 Checksum
@@ -241,11 +246,14 @@ end of each drain the per-channel sum over the eight cameras (the check total)
 is compared with the per-channel sum of all drained accumulators before
 shifting (the drain sum). If any channel differs, STATUS.MISMATCH and
 IRQ_STATUS.MISMATCH are set. In both cases IRQ_STATUS.PASS_DONE is set and
-PASS_COUNT is incremented.
+PASS_COUNT is incremented. Both MISMATCH bits are set at the same ``axi_clk``
+edge as PASS_DONE.
 
 The check total, the drain sum and the eight camera sums are copied into
 registers at the compare and held until the next compare. The running sums are
-then cleared for the next pass.
+then cleared for the next pass. PASS_COUNT and the copied registers change no
+later than the ``axi_clk`` edge that sets PASS_DONE, so a read whose AR is
+taken after that edge returns the new values.
 
 Clipped bytes
 ~~~~~~~~~~~~~
@@ -280,9 +288,14 @@ core domain and reads back as CTRL.INJECT = 1 until it is applied. It is applied
 to the next accepted beat whose mask is not 0, in the lowest lane whose mask bit
 is 1: bit 0 of that lane's channel 0 product is inverted after the product has
 been added into the camera sum. The cell therefore differs from the reference by
-+1 or -1 in channel 0, and the pass ends with a mismatch. A second request while
-one is pending is merged with it. Writing 0 to CTRL.INJECT changes nothing. A
-core reset drops a pending request, and an AXI reset leaves it in place.
++1 or -1 in channel 0. A pass in which exactly one request is applied ends with
+a mismatch. The corruptions of two or more requests applied in one pass can
+cancel in the drain sum, so such a pass may end without one. A request written
+at ``axi_clk`` edge A while another is pending is merged with it when the
+pending one is applied at ``clk`` edge A+1 or later, and is kept as a new
+request when the pending one is applied at A. Writing 0 to CTRL.INJECT changes
+nothing. A core reset drops a pending request, and an AXI reset leaves it in
+place.
 
 Registers
 ---------
@@ -312,7 +325,7 @@ writes.
      - STATUS
      - RO, W1C on [3]
      - 0
-     - [0] BUSY, a pass is open or draining; [1] DRAINING; [2] CLEARING, the tile is being zeroed after a core reset; [3] MISMATCH, sticky
+     - [0] BUSY, from the edge that takes a pass's first beat until its compare, flush and drain included; [1] DRAINING, from the drain start until the compare, which can come while up to five drain beats still wait; [2] CLEARING, the tile is being zeroed after a core reset, while BUSY and DRAINING read 0; [3] MISMATCH, sticky
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -414,12 +427,12 @@ AXI4-Lite behaviour
 
 * One write and one read can be outstanding. AW and W can arrive in either
   order or together. The write takes effect at the ``axi_clk`` edge at which
-  the later of the two is taken, and ``axi_bvalid`` rises after that edge.
-  Neither ``axi_awready`` nor ``axi_wready`` is high again until the response
-  has been taken.
+  the later of the two is taken, and ``axi_bvalid`` rises at that edge.
+  ``axi_awready`` and ``axi_wready`` rise again at the edge that takes the
+  response.
 * A read returns the register as it was just before the edge at which AR is
-  taken. ``axi_rvalid`` rises after that edge. ``axi_arready`` is low until
-  the response has been taken.
+  taken. ``axi_rvalid`` rises at that edge, and ``axi_arready`` rises again at
+  the edge that takes the response.
 * A read and a write taken at the same edge: the read returns the value from
   before the write.
 * A write and a hardware update of the same register at the same edge: a W1C
@@ -437,10 +450,11 @@ AXI4-Lite behaviour
 * Writing CTRL.SHIFT while a drain runs does not change that drain, which
   uses the value copied when it started.
 * A request on CTRL.INJECT written at ``axi_clk`` edge A applies to the first
-  beat with a non-zero mask taken at a core edge after A+1. A beat taken at A
-  or A+1 may or may not be the one, and the testbench must accept either.
+  beat with a non-zero mask taken at a core edge after A+1, where A+1 is the
+  next ``clk`` edge. A beat taken at A or A+1 may or may not be the one, and
+  the testbench must accept either.
 * A request on CTRL.INJECT written while the core is in reset may be dropped
-  or kept. One written three or more core edges before the core enters reset
+  or kept. One written at or before the edge at which the core enters reset
   is dropped, and one written after the reset has ended is kept.
 
 Clocks
@@ -472,7 +486,8 @@ until the second rising edge after it rises. Both clocks must run during reset.
        request. Release 1.1 also clears the clipped-byte counts and SAT_COUNT,
        so a reset during a drain loses the count of that pass and SAT_COUNT
        reads 0 after it. After release the tile is written to zero (128
-       cycles, STATUS.CLEARING) and then ``up_ready`` rises. AXI registers keep
+       cycles, STATUS.CLEARING), and ``up_ready`` rises at the 130th ``clk``
+       edge after the edge at which the reset ends. AXI registers keep
        their values, IRQ_STATUS.BUS_ERROR and IRQ_ENABLE.BUS_ERROR included
        (release 1.4). An event on its way to the AXI domain in the cycles of the
        reset may be lost.
@@ -488,7 +503,11 @@ until the second rising edge after it rises. Both clocks must run during reset.
 While a domain's logic is in reset, every ready and valid output of that domain
 is low, so no port accepts or offers a transfer. A transfer completed at an
 edge before the logic enters reset is accepted and then discarded by the reset.
-The first access after a reset ends is served normally.
+A CTRL.INJECT write taken at the edge at which the AXI domain enters reset
+keeps its request, and its write response is dropped with the reset. After
+``axi_rst_n``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise at the
+first ``axi_clk`` edge after the reset ends, so an access offered at once is
+taken at the second edge and then served normally.
 
 Throughput
 ----------
