@@ -88,7 +88,7 @@ What differs:
 
 The 15 ps hold margin on the FF view covers the grade too. The grade's views
 are built into ``build/grade/views`` by ``make handoff`` (or ``make
-grade-handoff``), and its SDC there states the grade's period.
+grade-handoff``), and its SDCs there state the grade's period.
 
 Release 1.3
 -----------
@@ -530,8 +530,8 @@ them.
    * - SPEF
      - parasitics of the routed block as sign-off extracted them, for SS and for FF (one set of RC rules on ASAP7, so the two are the same)
      - no
-   * - SDC
-     - the functional constraints without the driving cell, as the Liberty views were written (both modes as signed off are in ``constraints/``)
+   * - SDC, SS and FF
+     - the functional constraints as signed off, one file for each corner, with the period and each clock's mean arrival at the registers written as numbers (see below). Both modes as signed off are in ``constraints/``
      - no
    * - pin order
      - the committed pin-order file that the pin script reads
@@ -541,13 +541,33 @@ Each Liberty view is written in a session with its corner alone. The SRAM
 figures in every timing and power view rest on the kit's typical-only SRAM
 model and an estimated 4 mW per SRAM, so they are estimates.
 
+Each SDC reads alone in a plain session of the integrator's tools. It sources
+no file and names no pin inside the block, and it counts every port budget
+from the clock's mean arrival at the block's registers at its corner, written
+as a number (313.8 ps for ``clk`` and 312.3 ps for ``axi_clk`` at SS in
+release 1.0). ``flow/view_sdc.tcl`` writes it in a session that reads the
+constraints as sign-off does. ``make handoff`` then reads it with the netlist
+and that corner's SPEF in a plain session (``scripts/check_view_sdc.tcl``)
+and fails unless every port delay equals, within 0.01 ps, the one that
+sign-off's budget gives from the clock's edge at the pins. Sign-off starts
+each budget at a register near the mean, at its late arrival for setup and its
+early one for hold, and gives back the clock path that an output's register
+shares with it, so block-alone timing with the SDC reads somewhat more slack
+than sign-off. In run 56 the 1,160 port delays of every release agreed at
+both corners (largest difference 0.000 ps). Timed alone with the SDC, the
+worst input hold slack equalled sign-off's in every release at both corners,
+and so did the worst input setup slack at SS except in release 1.2 (10.5 ps
+more). Input setup at FF read 11.8 to 15.3 ps more, and the outputs 0.1 to
+13.1 ps more, except output hold of release 1.6 at SS, which read 6.6 ps
+less.
+
 The timing model counts the port budgets from the clock edge at the block's
 pins, while sign-off counts them from the clock arrival at the port
 registers. Timed in a wrapper with the block's own constraints, the FF view
 read 9 to 14 ps more hold slack than sign-off at the inputs and 11 to 14 ps
 less at the outputs (``make view-hold-compare``). Hold at the ports should
 therefore be read from the FF view with 15 ps of margin, or from flat timing
-with the netlist and SPEF.
+with the netlist and the FF SPEF and SDC.
 
 The gap is in where the budgets start, not in the view. Sign-off starts an
 input's hold path at the early clock arrival at the budget's reference
@@ -719,7 +739,10 @@ pins. The port budgets below count from these mean insertions. The Liberty
 views carry them in their arcs, and the NPU's tree must allow for them at the
 block's clock pins.
 
-In scan shift both clock ports are driven at 100 MHz with ``scan_en`` at 1.
+In scan shift both clock ports are driven at 100 MHz. The tester changes
+``scan_en`` on that clock between the last shift and the capture, and sign-off
+times it as an input with the 4 ns budget of the other ports, into every scan
+flop's SE pin and every clock gate's test enable.
 
 Resets
 ------

@@ -18,7 +18,7 @@ Release 1.0
 
 The release is the hard macro ``bev_splat`` for the NPU, which carries two
 copies. ``make handoff`` builds every view into ``build/layout/views``: GDS,
-LEF, Liberty at SS and FF, the routed netlist, SPEF at SS and FF, the SDC and
+LEF, Liberty at SS and FF, the routed netlist, SPEF and SDC at SS and FF, and
 the pin order. The LEF and both Liberty views are also committed in
 ``views/``, and every sign-off run holds them to the views built from its
 layout. How to place the two copies, feed their supply and read their views is
