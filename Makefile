@@ -261,6 +261,14 @@ view-sdc-check-fail:
 view-sdc-check-one:
 	$(call view_sdc_check,ss,$(VIEW_SDC_ONE),$(VIEW_SDC_ONE_REPORT))
 
+# PICTURE
+# Release 1.0's routed layout, 1100 pixels wide in 64 colours, for the run record of the
+# constraint change that rebuilt every level (run 56).
+.PHONY: release-picture
+release-picture: final
+	convert $(LAYOUT_DIR)/final.png -resize 1100x -strip -colors 64 PNG8:runs/images/release-1.0.png
+	@ls -l runs/images/release-1.0.png
+
 # COMMITTED VIEWS
 # The LEF and Liberty in views/ are the ones the integrator receives. After a
 # new layout they are renewed here and committed, since the rebuilt check of
