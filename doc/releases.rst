@@ -935,6 +935,36 @@ Open:
 * The output arcs of the views are the writer's, so the outputs read less
   slack than sign-off, as in release 1.5.1.
 
+Every release: scan enable and hand-off SDC
+-------------------------------------------
+
+These changes reach releases 1.0 to 1.6 without changing any layout, and each
+final DEF stays byte for byte as released.
+
+* Mode ``shift`` times ``scan_en`` as an input on the scan clock with the
+  4 ns budget of the other ports, into every scan flop's SE pin and every
+  clock gate's test enable (14,113 endpoints in release 1.0, 17,793 in
+  release 1.6). In run 56 setup had over 5.5 ns to spare at every level, and
+  the worst hold was +11.7 ps at SS in release 1.6 and +31.2 ps or more in the
+  others.
+* The hand-off views carry an SDC for SS and one for FF that reads alone,
+  with each clock's mean arrival at the block's registers written as a number
+  and sign-off's port delays (*Integration notes for bev_splat*, Hand-off
+  views). ``make handoff`` fails unless every port delay of each matches
+  sign-off's. The LEF and Liberty views are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Result
+     - How
+   * - every release from a fresh clone
+     - releases 1.0 to 1.6 rebuilt and signed off with ``scan_en`` timed
+     - every final DEF byte for byte, ``SIGNOFF PASS`` at all seven levels (run 56, 229.7 minutes on 15 cores)
+     - ``make signoff`` on a fresh clone of commit 2904b9b
+
 Planted faults
 --------------
 

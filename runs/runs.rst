@@ -559,3 +559,23 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 13,406
      - 26-release-1.6
+   * - 55
+     - every level rebuilt with ``scan_en`` timed in ``shift`` and the stand-alone view SDC; ``--only constrained,exceptions --record``
+     - SIGNOFF PARTIAL at all seven levels, every final DEF byte for byte, view SDC check passed at both corners
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 27-scan-enable-and-view-sdc
+   * - 56
+     - fresh clone of 2904b9b, ``make signoff`` for releases 1.0 to 1.6
+     - SIGNOFF PASS at all seven levels, every final DEF byte for byte, view SDC check passed (229.7 minutes)
+     - +41.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,740
+     - 27-scan-enable-and-view-sdc

@@ -38,16 +38,21 @@ heading. The specification's limit is in the first column.
 | spare cells | - | - | - | 83 groups, 747 cells, largest distance 11.59 um | 40 gates and 2 flops used, 705 cells left | 83 groups, 747 cells | 132 groups, 1,188 cells, largest distance 11.37 um |
 | coverage 90%, mutants 85% of all and 70% of control | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | 100%, 100%; 97%, 90% | passed | passed | 100%, 99.4%; 96.7%, 95% (93.3%, 85% at a release) | 100%, 99.4%; 96.7%, 90% |
 | planted faults, each caught | 6 of 6 | 1 of 1 | 7 of 7 | 8 of 8 | 8 of 8 | 9 of 9 | 14 of 14 |
+| `scan_en` in mode `shift` (4 ns budget), worst hold at SS and FF, run 56 | +66.8 ps, +41.7 ps | +65.2 ps, +41.6 ps | +66.4 ps, +47.4 ps | +56.8 ps, +31.5 ps | +57.4 ps, +31.2 ps | +57.1 ps, +34.7 ps | +11.7 ps, +17.2 ps |
 
 A dash marks a target that the release does not have or whose figure its
-release run did not record. Drop and power are estimates, because they rest
-on the kit's typical-only SRAM view and an assumed 4 mW per SRAM (4.52 mW in
+release run did not record. The `scan_en` row comes from run 56 on commit
+2904b9b, since no release run timed it; its setup slack is over 5.5 ns at
+every level. Drop and power are estimates, because they rest on the kit's typical-only SRAM view and an assumed 4 mW per SRAM (4.52 mW in
 release 1.2). Runs 34, 36 and 45 repeat the development runs 33, 35 and 44
 from a fresh clone with the same final DEF and figures. Every figure comes from
-the commit of its release in the table below. The last of these runs, run 54 (`make signoff`
-on a fresh clone of commit cd15bc6, 168.5 minutes on 15 cores), rebuilt
+the commit of its release in the table below. The last of these runs, run 56 (`make signoff`
+on a fresh clone of commit 2904b9b, 229.7 minutes on 15 cores), rebuilt
 releases 1.0 to 1.6 to their final DEFs byte for byte and gave `SIGNOFF PASS`
-for all seven, each within 2% of its recorded figures.
+for all seven, each within 2% of its recorded figures. Since commit 821c45b
+sign-off times `scan_en` in mode `shift`, which raised the timed endpoints
+(72,263 in release 1.0) and left 3 exceptions in place of 4; those two figures
+were recorded anew in run 55 on the same layouts.
 
 ## Releases
 
@@ -128,6 +133,12 @@ open:
   26 ps of margin with them. Release 1.5.1's SS view counts input setup from
   the late arrival and reads -0.3 to -0.5 ps against sign-off. The outputs of
   every view read less slack than sign-off.
+* The hand-off SDC of each corner gives sign-off's port delays, but timed
+  alone with it the block reads up to 15.3 ps more slack than sign-off at the
+  outputs and at FF input setup (10.5 ps at SS input setup in release 1.2),
+  and release 1.6's output hold at SS 6.6 ps less, because sign-off starts
+  each budget at a register's clock pin and the SDC at a fixed number (run
+  56). Input hold agrees at every level.
 * A mirrored copy (FN) reverses the south pin order and was never placed.
 * The SLVT share is not in the locked limits, so the project's own check
   covers it.
@@ -169,10 +180,12 @@ inputs changes.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench and mutants, the model's tests, the flow through placement with the floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off run, the four-state reset check and the scan shift simulation on the placed netlist, and the patched bench of release 1.1 under its own configuration and under those of the 1.2 GHz grade and the compact outline (lock, design, bench), then the compact outline's flow through placement with its floorplan, spare-cell and scan check, and its early sign-off run, release 1.4's patched bench under its own configuration, and release 1.5's bench (lock, design, bench with the extra lockstep bench), its lockstep compare with release 1.4's RTL, and its flow through placement with the floorplan, spare-cell and scan check and the early sign-off run, and release 1.6's bench (lock, design, bench), model check, transaction compare with its planted fault, extra bench, and flow through placement with its checks and early sign-off run |
-| `make signoff` | for releases 1.0 to 1.6, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views and the whole sign-off, and for release 1.6 the views' name check and their setup and hold compares |
+| `make signoff` | for releases 1.0 to 1.6, the layout to GDS, the project's own checks (floorplan and scan, overflow and pin order, SLVT share, clock insertions, reset check, scan shift), the hand-off views with their SDC check (and, for release 1.0, that check seen to fail) and the whole sign-off, and for release 1.6 the views' name check and their setup and hold compares |
 | `make final` | the layout through routing, GDS, the layout, unit and congestion pictures, and the reports of overflow, SLVT, clocks, hold buffers and the clock branches of the worst paths |
+| `make release-picture` | release 1.0's routed layout at 1100 pixels for the run record (`runs/images/release-1.0.png`) |
 | `make power-sources` | the supply bump feed points of the drop check, from the final layout (committed in `signoff/`) |
-| `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 to 1.4 into `build/eco/views`, `build/grade/views`, `build/compact/views` and `build/compact_eco/views` |
+| `make handoff` | the layouts if needed, sign-off's extraction alone and every hand-off view, into `build/layout/views`, and those of releases 1.1 to 1.4 into `build/eco/views`, `build/grade/views`, `build/compact/views` and `build/compact_eco/views`; each corner's SDC is then read alone with the netlist and SPEF and must give sign-off's port delays within 0.01 ps |
+| `make view-sdc-check-fail` | that SDC check seen to fail on the SDC that sources sign-off's helper and on a stand-alone SDC with its clock arrivals set to 0 |
 | `make handoff-update` | `make handoff`, then the LEF and Liberty copied into `views/` for a commit |
 | `make view-hold-compare`, `make view-setup-compare` | hold at the ports from the FF view beside sign-off's FF figures, and setup from the SS view beside sign-off's SS figures |
 | `make release-view-compare`, `make kind-view-check` | both compares for the views of every release; both checks seen to fail on release 1.5's views with the writer's own arcs |
