@@ -325,7 +325,7 @@ writes.
      - STATUS
      - RO, W1C on [3]
      - 0
-     - [0] BUSY, from the edge that takes a pass's first beat until its compare, flush and drain included; [1] DRAINING, from the drain start until the compare, which can come while up to five drain beats still wait; [2] CLEARING, the tile is being zeroed after a core reset, while BUSY and DRAINING read 0; [3] MISMATCH, sticky
+     - [0] BUSY, from the edge that takes a pass's first beat until its compare, flush and drain included; [1] DRAINING, from the drain start until one ``clk`` edge before the compare, which can come while up to five drain beats still wait; [2] CLEARING, the tile is being zeroed after a core reset, while BUSY and DRAINING read 0; [3] MISMATCH, sticky
    * - 0x00C
      - IRQ_STATUS
      - W1C
