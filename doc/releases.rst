@@ -964,6 +964,10 @@ final DEF stays byte for byte as released.
      - releases 1.0 to 1.6 rebuilt and signed off with ``scan_en`` timed
      - every final DEF byte for byte, ``SIGNOFF PASS`` at all seven levels (run 56, 229.7 minutes on 15 cores)
      - ``make signoff`` on a fresh clone of commit 2904b9b
+   * - the release bars at every level
+     - nothing open with ``--release``, every planted fault caught
+     - ``SIGNOFF PASS`` at all seven levels, with the same slack as run 56 (run 57)
+     - ``signoff run CONFIG --release`` at commit cc7e703 on the layouts of run 55
 
 Planted faults
 --------------

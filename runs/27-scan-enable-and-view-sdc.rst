@@ -312,6 +312,69 @@ against the figures that run 55 wrote, the view SDC checks gave the same
 figures as in run 55 at every level and corner, and so did the worst paths
 from ``scan_en``. ``make signoff`` ended with status 0.
 
+Run 57: the release bars at every level
+---------------------------------------
+
+Run 57 is ``signoff run CONFIG --release`` for each of the seven levels, in
+the development tree at commit cc7e703 with a clean working tree, on the
+layouts of run 55 (final DEFs as above). Each ran on 4 cores, at most three
+side by side on 15 cores, each into a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off
+     - Planted faults
+     - Mutants, all and control
+     - Minutes
+   * - 1.0
+     - ``SIGNOFF PASS bev_splat: 31 passed``
+     - 6 of 6
+     - 96.7%, 90%
+     - 41.7
+   * - 1.1
+     - ``SIGNOFF PASS bev_splat_saturation: 32 passed``
+     - 1 of 1
+     - 96.7%, 90%
+     - 39.2
+   * - 1.2
+     - ``SIGNOFF PASS bev_splat_1200: 32 passed``
+     - 7 of 7
+     - 96.7%, 90%
+     - 44.1
+   * - 1.3
+     - ``SIGNOFF PASS bev_splat_compact: 32 passed``
+     - 8 of 8
+     - 96.7%, 90%
+     - 40.6
+   * - 1.4
+     - ``SIGNOFF PASS bev_splat_compact_eco: 32 passed``
+     - 8 of 8
+     - 96.7%, 90%
+     - 44.8
+   * - 1.5
+     - ``SIGNOFF PASS bev_splat_lowpower: 32 passed``
+     - 9 of 9
+     - 93.3%, 85%
+     - 46.0
+   * - 1.6
+     - ``SIGNOFF PASS bev_splat_bank16: 31 passed``
+     - 14 of 14
+     - 96.7%, 90%
+     - 60.7
+
+Every record check passed, and the worst setup and hold slack in ``func`` and
+the worst paths from ``scan_en`` in ``shift`` equal run 56's at every level.
+The mutants are judged on the locked bench alone, as at every release, so
+release 1.5 keeps its five survivors. Release 1.0's last lines::
+
+  PASS  faults       6 of 6 items passed, 294 s
+  PASS  record       16 of 16 items passed, 0 s
+  figures: bench_lane_throughput=0.6291 ... setup_slack_ns=0.04165
+    hold_slack_ns=0.008609 timed_endpoints=72263 exceptions=3 ...
+  SIGNOFF PASS bev_splat: 31 passed; not applicable: frozen, antenna, levels
+
 What was not run
 ----------------
 
@@ -322,3 +385,6 @@ What was not run
   holds it to.
 * Hold from ``scan_en`` was not given a margin of its own beyond the layout's
   repair; it is met at every level.
+* The release bars of run 57 were applied in the development tree, to the
+  layouts that run 55 built there, and not on run 56's fresh clone, which was
+  no longer at hand.

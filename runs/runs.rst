@@ -579,3 +579,13 @@ figures. Area is the standard-cell area without fill, taps and macros.
      - 0
      - 10,740
      - 27-scan-enable-and-view-sdc
+   * - 57
+     - ``--release`` on every level, development tree at cc7e703 with run 55's layouts
+     - SIGNOFF PASS at all seven levels with the release bars, every planted fault caught
+     - +41.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 10,740
+     - 27-scan-enable-and-view-sdc

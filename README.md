@@ -49,7 +49,10 @@ from a fresh clone with the same final DEF and figures. Every figure comes from
 the commit of its release in the table below. The last of these runs, run 56 (`make signoff`
 on a fresh clone of commit 2904b9b, 229.7 minutes on 15 cores), rebuilt
 releases 1.0 to 1.6 to their final DEFs byte for byte and gave `SIGNOFF PASS`
-for all seven, each within 2% of its recorded figures. Since commit 821c45b
+for all seven, each within 2% of its recorded figures. Run 57 applied the
+release bars (`signoff run CONFIG --release`) to every level at commit
+cc7e703, on the same layouts, and all seven passed with every planted fault
+caught. Since commit 821c45b
 sign-off times `scan_en` in mode `shift`, which raised the timed endpoints
 (72,263 in release 1.0) and left 3 exceptions in place of 4; those two figures
 were recorded anew in run 55 on the same layouts.
